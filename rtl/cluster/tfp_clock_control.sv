@@ -122,10 +122,10 @@ module tfp_clock_control #(
     assign group_clk[g] = root_clk;
   end
 
-  // apb root, which shifts with group 2 at the centre of the spine
+  // apb root, which shifts with group 1 at the centre of the spine
   tfp_clock_mux u_apb_root_mux (
     .clk0    (pclk),
-    .clk1    (group_clk[2]),
+    .clk1    (group_clk[1]),
     .select  (test_mode),
     .clk_out (apb_clk)
   );

@@ -25,8 +25,8 @@ module tfp_cluster (
   input  logic         scan_clk,
   input  logic         test_mode,
   input  logic         scan_enable,
-  input  logic [71:0]  scan_in,
-  output logic [71:0]  scan_out
+  input  logic [169:0] scan_in,
+  output logic [169:0] scan_out
 );
 
   logic [3:0]   group_clk;
@@ -111,7 +111,7 @@ module tfp_cluster (
   logic [7:0]   mgmt_response_valid;
   logic [255:0] mgmt_response_data;
   logic [7:0]   mgmt_response_error;
-  logic [7:0]   partition_scan_out [8];
+  logic [18:0]  partition_scan_out [8];
 
   // clocks
   tfp_clock_control u_clock_control (
@@ -343,7 +343,7 @@ module tfp_cluster (
     .mgmt_response_error  (mgmt_response_error[0]),
     .test_mode            (test_mode),
     .scan_enable          (scan_enable),
-    .scan_in              (scan_in[7:0]),
+    .scan_in              (scan_in[18:0]),
     .scan_out             (partition_scan_out[0])
   );
 
@@ -366,7 +366,7 @@ module tfp_cluster (
     .mgmt_response_error  (mgmt_response_error[1]),
     .test_mode            (test_mode),
     .scan_enable          (scan_enable),
-    .scan_in              (scan_in[15:8]),
+    .scan_in              (scan_in[37:19]),
     .scan_out             (partition_scan_out[1])
   );
 
@@ -389,7 +389,7 @@ module tfp_cluster (
     .mgmt_response_error  (mgmt_response_error[2]),
     .test_mode            (test_mode),
     .scan_enable          (scan_enable),
-    .scan_in              (scan_in[23:16]),
+    .scan_in              (scan_in[56:38]),
     .scan_out             (partition_scan_out[2])
   );
 
@@ -412,7 +412,7 @@ module tfp_cluster (
     .mgmt_response_error  (mgmt_response_error[3]),
     .test_mode            (test_mode),
     .scan_enable          (scan_enable),
-    .scan_in              (scan_in[31:24]),
+    .scan_in              (scan_in[75:57]),
     .scan_out             (partition_scan_out[3])
   );
 
@@ -435,7 +435,7 @@ module tfp_cluster (
     .mgmt_response_error  (mgmt_response_error[4]),
     .test_mode            (test_mode),
     .scan_enable          (scan_enable),
-    .scan_in              (scan_in[39:32]),
+    .scan_in              (scan_in[94:76]),
     .scan_out             (partition_scan_out[4])
   );
 
@@ -458,7 +458,7 @@ module tfp_cluster (
     .mgmt_response_error  (mgmt_response_error[5]),
     .test_mode            (test_mode),
     .scan_enable          (scan_enable),
-    .scan_in              (scan_in[47:40]),
+    .scan_in              (scan_in[113:95]),
     .scan_out             (partition_scan_out[5])
   );
 
@@ -481,7 +481,7 @@ module tfp_cluster (
     .mgmt_response_error  (mgmt_response_error[6]),
     .test_mode            (test_mode),
     .scan_enable          (scan_enable),
-    .scan_in              (scan_in[55:48]),
+    .scan_in              (scan_in[132:114]),
     .scan_out             (partition_scan_out[6])
   );
 
@@ -504,7 +504,7 @@ module tfp_cluster (
     .mgmt_response_error  (mgmt_response_error[7]),
     .test_mode            (test_mode),
     .scan_enable          (scan_enable),
-    .scan_in              (scan_in[63:56]),
+    .scan_in              (scan_in[151:133]),
     .scan_out             (partition_scan_out[7])
   );
 

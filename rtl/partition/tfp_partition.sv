@@ -19,8 +19,8 @@ module tfp_partition #(
   output logic         mgmt_response_error,
   input  logic         test_mode,
   input  logic         scan_enable,
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out
+  input  logic [18:0]  scan_in,
+  output logic [18:0]  scan_out
 );
 
   typedef struct packed {

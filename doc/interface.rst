@@ -67,7 +67,8 @@ Test modes
 
 In ``shift`` group 0 takes the rising edge of ``scan_clk``, group 1 the rising edge delayed by the delay line,
 group 2 the falling edge and group 3 the falling edge delayed. Group g clocks the partitions of floorplan column g
-(``u_partition_{2g}`` and ``u_partition_{2g+1}``) and the top registers of that quarter of the spine.
+(``u_partition_{2g}`` and ``u_partition_{2g+1}``) and the top registers of that quarter of the spine. The APB
+domain at the centre of the spine shifts with group 1.
 The tester changes ``scan_enable`` only after ``scan_clk`` has been low for a full period, and drives ``scan_clk``
 at 50% duty. No register is clocked by a change of ``scan_enable``.
 
@@ -145,10 +146,10 @@ Cluster ports
      - test clock and mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 72
+     - 170
      - south
-     - scan chains, bits 8p+7 to 8p for partition p and 71 to 64 for the top's own chains; ``scan_out`` is
-       driven low in the RTL until scan insertion
+     - scan chains, bits 19p+18 to 19p for partition p and 169 to 152 for the top's own chains; ``scan_out``
+       is driven low in the RTL until scan insertion
 
 Both handshakes follow the usual valid/ready rules. Once ``verdict_valid`` is 1 the verdict does not change until it
 is taken. ``desc_ready`` does not depend on ``desc_valid`` in the same cycle.
@@ -598,7 +599,7 @@ The partition is instantiated eight times with no parameter override. Its ports 
      - test controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 8
+     - 19
      - the partition's chains
 
 ``dispatch_data``: [4:0] reorder tag, [10:5] set, [11] overflow hit, [19:12] overflow slot, [67:20] MAC,

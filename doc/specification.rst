@@ -511,7 +511,7 @@ Setup uncertainty is 3% of each period and hold uncertainty 10 ps. ``tfp_clock_c
 spine. Its test multiplexers take ``scan_clk`` for both domains while ``test_mode`` is 1. Behind the core multiplexer
 are four group clocks. Group g clocks ``u_partition_{2g}`` and ``u_partition_{2g+1}``, which form floorplan column g,
 and the top units listed for it in section Test modes. The APB domain's registers stand at the centre of the spine
-and take the clock of group 2 in the test modes. In ``func`` and ``capture`` the four groups
+and take the clock of group 1 in the test modes. In ``func`` and ``capture`` the four groups
 are balanced to each other.
 
 Core clock insertion delay is at most 595 ps with a skew of at most 100 ps over every core register, macros included,
@@ -595,15 +595,19 @@ and the partition's own port ``clk`` carries a clock named ``scan_clk``.
 
 Every register is a scan flop except the six flops of the three reset synchronizers, which need an asynchronous
 reset that the ASAP7 scan flops do not have. Every clock gate has its test enable on ``scan_enable``. Chains hold at
-most 600 flops and are within 5% of each other in length, across both levels. The partition's 3,903 scan flops
-form eight chains of 487 and 488 flops (port bits ``scan_in[7:0]``), and the top's chains use ``scan_in[71:64]`` of
-the cluster, so that they can come out at the same length. No chain
-crosses between stagger groups, and no chain ends on the first stage of a synchronizer.
+most 600 flops and are within 5% of each other in length, across both levels. No chain crosses between stagger
+groups, and no chain ends on the first stage of a synchronizer.
+
+The chain length follows from the smallest group. With eight partition chains of 488 flops the top's own flops could
+not be cut into chains within 5% of them, because the APB domain alone (93 scan flops) formed group 2. The APB domain
+therefore shifts with group 1, which places the top's scan flops in groups of about 1,479, 826, 0 and 1,426. These
+make 7, 4, 0 and 7 chains of 204 to 212 flops, and the partition's 3,903 scan flops make 19 chains of 205 and 206.
+The partition's ports are ``scan_in[18:0]``, and the cluster's ``scan_in[169:0]`` give partition p the bits 19p + 18
+to 19p and the top's own 18 chains the bits 169 to 152. The flow derives the chain count of each group from its flop
+count and fails when a chain leaves these limits.
 
 The groups hold these registers. The flop counts are 3,903 a partition from its synthesis with 12 contexts and
-3,737 in the top's own logic from its unit-level synthesis, 34,961 in all, so the shares are estimates. The top's
-own chains cannot yet match the partition's length inside every group (group 2 holds only the 97 APB flops), which
-the scan insertion of the top has to settle by moving top units between groups.
+3,737 in the top's own logic from its unit-level synthesis, 34,961 in all, so the shares are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -620,14 +624,14 @@ the scan insertion of the top has to settle by moving top units between groups.
      - 26.6%
    * - 1
      - ``u_partition_2``, ``u_partition_3``
-     - dispatch, management, core reset synchronizer
-     - 735
-     - 24.4%
+     - dispatch, management, core reset synchronizer, APB domain
+     - 832
+     - 24.7%
    * - 2
      - ``u_partition_4``, ``u_partition_5``
-     - APB domain
-     - 97
-     - 22.6%
+     - none
+     - 0
+     - 22.3%
    * - 3
      - ``u_partition_6``, ``u_partition_7``
      - reorder buffer
@@ -697,8 +701,8 @@ The width is 2 x 10 + 4 x 152 + 3 x 12 = 664 um, so the 2:1 die is about 664 by 
 332 - 2 x 10 - 2 x 101 = 110 um high. Both figures follow the partition outline and are recomputed with it.
 
 The spine holds the top logic, each unit in or next to the quarter of its clock group. Ingress, hash and overflow
-table (group 0) are at its west end, dispatch and management (group 1) east of them, the APB target (group 2) and
-clock control at the centre, and the reorder buffer (group 3) at the east end. The top's 17,000 cells take about
+table (group 0) are at its west end, dispatch and management (group 1) east of them, the APB target (group 1 in the test
+modes) and clock control at the centre, and the reorder buffer (group 3) at the east end. The top's 17,000 cells take about
 2,000 um2 of the spine's 70,000 um2, and its free area holds decap cells. The vertical channels carry only buffers
 and the south pins' wires.
 
@@ -884,7 +888,7 @@ placement run P2 of the partition (the run records give the reports).
      - not yet measured at 12 contexts (3.8% in a trial clock tree at 8 contexts)
    * - partition scan flops and chains
      - set at the first scan insertion
-     - 3,903 scan flops in eight chains of 487 and 488
+     - 3,903 scan flops in 19 chains of 205 and 206
    * - partition outline
      - 151.956 by 101.25 um
      - 154.332 by 102.870 um (3:2), 53.7% with the hold budget

@@ -192,6 +192,20 @@ foreach blockage [$block getBlockages] {
 }
 result channel_blockages [expr { $soft == [llength $regfiles] / 2 + 1 }] "$soft soft blockages over the regfile channels"
 
+# layers of a net's routing, read with the wire decoder since dbWire has no shape list in Tcl
+proc wire_layers { wire } {
+  set decoder [odb::dbWireDecoder]
+  set layers {}
+  $decoder begin $wire
+  while { [set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+    if { $opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+                      $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA] } {
+      dict set layers [[$decoder getLayer] getName] 1
+    }
+  }
+  return [dict keys $layers]
+}
+
 # routing layers and supply pins
 set top_layer [setting MAX_ROUTING_LAYER]
 set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
@@ -207,7 +221,7 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if { $wire != "NULL" } {
-    foreach layer [lsort -unique [lmap shape [$wire getShapes] { [$shape getTechLayer] getName }]] {
+    foreach layer [wire_layers $wire] {
       if { [[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > $top_level } {
         lappend high $layer
       }
@@ -233,7 +247,7 @@ set supply_layers [lsort -unique $supply_layers]
 result supply_pins [expr { $supply_layers == "M6" }] "supply pins on $supply_layers"
 
 # scan: every register a scan flop on a chain, chains at most 600 flops and within 5% of each other
-source flow/common/scan.tcl
+source scripts/chains.tcl
 set plain [llength [lmap inst [$block getInsts] {
   if { ![regexp {^(DFF|DHL|DLL|SDFL)} [[$inst getMaster] getName]] } { continue }
   set inst
@@ -242,14 +256,14 @@ set scan_flops [llength [lmap inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } { continue }
   set inst
 }]]
-set lengths [scan_chain_lengths scan_in*]
+lassign [chain_lengths $block {}] lengths broken
 set chained [tcl::mathop::+ {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 result scan_flops [expr { $plain == 0 && $chained == $scan_flops }] \
   "$scan_flops scan flops, $chained on chains, $plain registers without scan"
-result chains [expr { $longest <= 600 && $shortest > 0 && $longest <= 1.05 * $shortest }] \
-  "[llength $lengths] chains of $lengths flops"
+result chains [expr { [llength $broken] == 0 && $longest <= 600 && $shortest > 0 && $longest <= 1.05 * $shortest }] \
+  "[llength $lengths] chains of $lengths flops [lrange $broken 0 1]"
 
 puts "$passes passed, $failures failed"
 exit [expr { $failures > 0 }]

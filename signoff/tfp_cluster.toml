@@ -1,6 +1,11 @@
 include = ["signoff/tfp_cluster.limits.toml", "signoff/tfp_cluster_bumps.toml"]
 design = "design.json"
 
+# The routed partition's views; CI, which places but does not route the partition, gives
+# -D partition_views=build/cluster/views, the views of the placed partition.
+[vars]
+partition_views = "build/partition/views"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cluster/func.sdc"]
@@ -16,9 +21,9 @@ sdc = ["constraints/cluster/capture.sdc"]
 # the hardened partition, as the top reads it
 [[macro]]
 name = "tfp_partition"
-lef = "build/cluster/views/tfp_partition.lef"
+lef = "$partition_views/tfp_partition.lef"
 gds = "build/partition/results/6_final.gds"
-lib = { slow = "build/cluster/views/tfp_partition_slow.lib", typical = "build/cluster/views/tfp_partition_typ.lib", fast = "build/cluster/views/tfp_partition_fast.lib" }
+lib = { slow = "$partition_views/tfp_partition_slow.lib", typical = "$partition_views/tfp_partition_typ.lib", fast = "$partition_views/tfp_partition_fast.lib" }
 
 # memories inside the partition
 [[macro]]

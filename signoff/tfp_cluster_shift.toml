@@ -1,6 +1,10 @@
 include = ["signoff/tfp_cluster.limits.toml", "signoff/tfp_cluster_bumps.toml"]
 design = "design.json"
 
+# the routed partition's views
+[vars]
+partition_views = "build/partition/views"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cluster/func.sdc"]
@@ -16,9 +20,9 @@ sdc = ["constraints/cluster/capture.sdc"]
 # the partition draws the power of its own run on the shift workload
 [[macro]]
 name = "tfp_partition"
-lef = "build/cluster/views/tfp_partition.lef"
+lef = "$partition_views/tfp_partition.lef"
 gds = "build/partition/results/6_final.gds"
-lib = { slow = "build/cluster/views/tfp_partition_slow.lib", typical = "build/cluster/views/tfp_partition_typ.lib", fast = "build/cluster/views/tfp_partition_fast.lib" }
+lib = { slow = "$partition_views/tfp_partition_slow.lib", typical = "$partition_views/tfp_partition_typ.lib", fast = "$partition_views/tfp_partition_fast.lib" }
 report = "build/signoff/tfp_partition_shift/report.json"
 
 [[macro]]

@@ -4,6 +4,10 @@ set_units -time ps -capacitance fF
 set_case_analysis 1 [get_ports test_mode]
 # same reason, for the scan enable, which holds the scan muxes on D
 set_case_analysis 0 [get_ports scan_enable]
+# The capture gates' enable latches hold 1 in this mode, since the scan enable is 0. Without the constant the timer
+# carries the clock's late arrival through each latch and its gate, a period later than the real edge.
+set_case_analysis 1 [get_pins {u_clock_control/g_capture\[0\].u_latch/Q u_clock_control/g_capture\[1\].u_latch/Q
+    u_clock_control/g_capture\[2\].u_latch/Q u_clock_control/g_capture\[3\].u_latch/Q}]
 
 # tester clock
 create_clock -name scan_clk -period 4000 [get_ports scan_clk]

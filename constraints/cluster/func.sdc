@@ -6,6 +6,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_enable]
 # the tester parks scan_clk low in functional mode, which holds the stagger gates that it reaches
 set_case_analysis 0 [get_ports scan_clk]
+# The capture gates' enable latches hold 1 in this mode, since the scan enable is 0. Without the constant the timer
+# carries the clock's late arrival through each latch and its gate, a period later than the real edge.
+set_case_analysis 1 [get_pins {u_clock_control/g_capture\[0\].u_latch/Q u_clock_control/g_capture\[1\].u_latch/Q
+    u_clock_control/g_capture\[2\].u_latch/Q u_clock_control/g_capture\[3\].u_latch/Q}]
 
 # core clock
 create_clock -name core_clk -period 1111 [get_ports clk]
@@ -51,8 +55,12 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {paddr[*] psel penable pwrite 
 set_output_delay {*}$apb_outside -max 4500 [get_ports {prdata[*] pready pslverr}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {prdata[*] pready pslverr}]
 
-# resets and scan ports, 30% of their clock; the scan chain of the APB domain is timed against its
-# own clock, so that its registers see no crossing from the port
+# Resets and scan ports, 30% of their clock. A scan port is timed against the clock of the register
+# that it reaches, so the APB domain's chain ends see no crossing from the port.
+set apb_registers {}
+foreach cell [all_registers -clock apb_clk -cells] {
+    dict set apb_registers [get_full_name $cell] 1
+}
 set apb_scan {}
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
     if {[get_property $port direction] eq "input"} {
@@ -61,7 +69,7 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
         set reached [get_fanin -to $port -startpoints_only -only_cells -flat -trace_arcs all]
     }
     foreach cell $reached {
-        if {[string match u_apb_target/* [get_full_name $cell]]} {
+        if {[dict exists $apb_registers [get_full_name $cell]]} {
             lappend apb_scan [get_full_name $port]
             break
         }
@@ -104,6 +112,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # and has no hold relation either
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+
+# One scan chain of group 1 runs from the APB domain's flops into core flops, so one path from an APB
+# flop to a core SI pin falls under the bound above and has no hold check. Functional mode never
+# selects SI, and in shift and capture both domains take group 1's clock, where that path is timed in
+# full.
 
 # A management access loads its address in IDLE, and EXECUTE spends its first cycle on the drain mark
 # before it can capture a response, so the register reads behind the address have two core cycles.

@@ -57,14 +57,16 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Ports of each stagger group are timed against the group's own clock, at 30% of the period. A scan
-# port serves the group of the registers it reaches through buffers: a partition's chains that of its
-# column, a top chain that of its unit. A port that reaches no register yet (chains unstitched) is timed
-# against the tester's clock.
-set group_inputs {{desc_valid desc_data[*] time_base[*]} {} {paddr[*] psel penable pwrite pwdata[*]} {verdict_ready}}
-set group_outputs {{desc_ready} {} {prdata[*] pready pslverr} {verdict_valid verdict_data[*]}}
-set unit_groups {
-    u_ingress/* 0 u_stream_hash/* 0 u_dispatch/* 1 u_management/* 1 u_core_reset/* 1
-    u_apb_target/* 2 u_apb_reset/* 2 u_core_running/* 2 u_reorder/* 3
+# port serves the group of the register it reaches: a partition's chains that of its column, a top
+# chain that of its flops. The APB domain shifts with group 1. A port that reaches no register yet
+# (chains unstitched) is timed against the tester's clock.
+set group_inputs {{desc_valid desc_data[*] time_base[*]} {paddr[*] psel penable pwrite pwdata[*]} {} {verdict_ready}}
+set group_outputs {{desc_ready} {prdata[*] pready pslverr} {} {verdict_valid verdict_data[*]}}
+set register_group {}
+for {set group 0} {$group < 4} {incr group} {
+    foreach cell [all_registers -clock scan_clk_group$group -cells] {
+        dict set register_group [get_full_name $cell] $group
+    }
 }
 set scan_ports {{} {} {} {} {}}
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
@@ -75,14 +77,8 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
     }
     set group 4
     foreach cell $reached {
-        set cell_name [get_full_name $cell]
-        if {[regexp {^u_partition_(\d+)$} $cell_name -> partition]} {
-            set group [expr {$partition / 2}]
-        }
-        foreach {unit unit_group} $unit_groups {
-            if {[string match $unit $cell_name]} {
-                set group $unit_group
-            }
+        if {[dict exists $register_group [get_full_name $cell]]} {
+            set group [dict get $register_group [get_full_name $cell]]
         }
     }
     lset scan_ports $group [concat [lindex $scan_ports $group] [list [get_full_name $port]]]

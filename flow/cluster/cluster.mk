@@ -3,7 +3,9 @@ include flow/common/orfs.mk
 CLUSTER_ROOT := $(CURDIR)
 CLUSTER_BUILD := $(CLUSTER_ROOT)/build/cluster
 CLUSTER_FLOW := $(CLUSTER_ROOT)/flow/cluster
-CLUSTER_VIEWS ?= $(CLUSTER_BUILD)/views
+# The routed partition's views once they exist, else those that cluster-views writes from its database.
+PARTITION_VIEWS := $(CLUSTER_ROOT)/build/partition/views
+CLUSTER_VIEWS ?= $(if $(wildcard $(PARTITION_VIEWS)/tfp_partition_fast.lib),$(PARTITION_VIEWS),$(CLUSTER_BUILD)/views)
 CLUSTER_RTL ?= $(filter-out %/tfp_sram_64x256.sv %/tfp_sram_256x128.sv %/tfp_regfile_128x64.sv, \
     $(wildcard $(CLUSTER_ROOT)/rtl/common/*.sv $(CLUSTER_ROOT)/rtl/cluster/*.sv))
 CLUSTER_SDC ?= $(CLUSTER_ROOT)/constraints/cluster/func.sdc
@@ -19,9 +21,15 @@ CLUSTER_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
 PARTITION_PLACED_ODB ?= build/partition/results/3_place.odb
 PARTITION_VIEW_SDC ?= constraints/partition/func.sdc
-PARTITION_NETLIST ?= build/partition/results/1_2_yosys.v
+PARTITION_NETLIST ?= $(if $(wildcard build/partition/views/tfp_partition.v),build/partition/views/tfp_partition.v,build/partition/results/1_2_yosys.v)
+CLUSTER_PARTITION_NETLIST ?= $(CLUSTER_ROOT)/$(PARTITION_NETLIST)
+export CLUSTER_PARTITION_NETLIST
+
+CLUSTER_CTS_ODB := $(CLUSTER_RESULTS)/4_cts.odb
+CLUSTER_FINAL_ODB := $(CLUSTER_RESULTS)/6_final.odb
 
 .PHONY: cluster-views cluster-die cluster-synth cluster-floorplan cluster-place cluster-ir-early cluster-stagger
+.PHONY: cluster-cts cluster-grt cluster-route cluster-final
 
 # partition views
 cluster-views: $(CLUSTER_VIEWS)/tfp_partition.lef
@@ -53,16 +61,45 @@ cluster-place: cluster-floorplan
 	CLUSTER_ODB=$(CLUSTER_PLACED_ODB) QT_QPA_PLATFORM=offscreen $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/report_placed.tcl \
 	  | tee $(CLUSTER_REPORTS)/placed.log
 
+# The stages after placement run ORFS's own steps without their prerequisites, so that new partition
+# views, whose Liberty the stock flow counts among synthesis inputs, restart only the stage asked for.
+cluster-cts:
+	rm -f $(CLUSTER_RESULTS)/[456]_* $(CLUSTER_RESULTS)/route.guide
+	$(call orfs,cluster,$(CLUSTER_CONFIG),do-cts CTS_SNAPSHOTS=1)
+
+# Global routing stops the flow on overflow or on timing far from met, ahead of detailed routing.
+cluster-grt:
+	rm -f $(CLUSTER_RESULTS)/[56]_* $(CLUSTER_RESULTS)/route.guide
+	$(call orfs,cluster,$(CLUSTER_CONFIG),do-grt)
+
+cluster-route:
+	rm -f $(CLUSTER_RESULTS)/5_[2-9]_* $(CLUSTER_RESULTS)/5_route* $(CLUSTER_RESULTS)/6_*
+	$(call orfs,cluster,$(CLUSTER_CONFIG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=8)
+
+# fill, final timing, the GDS and the routed picture
+cluster-final:
+	rm -f $(CLUSTER_RESULTS)/6_*
+	$(call orfs,cluster,$(CLUSTER_CONFIG),do-finish)
+	$(call orfs,cluster,$(CLUSTER_CONFIG),do-gds)
+
 cluster-ir-early:
 	mkdir -p $(CLUSTER_REPORTS)/ir
 	CLUSTER_ODB=$(CLUSTER_PLACED_ODB) $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/power.tcl > $(CLUSTER_REPORTS)/ir/power.log
 	CLUSTER_ODB=$(CLUSTER_PLACED_ODB) $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/ir_early.tcl | tee $(CLUSTER_REPORTS)/ir/early.log
 	cp $(CLUSTER_REPORTS)/ir/tfp_cluster_bumps.toml signoff/tfp_cluster_bumps.toml
 
+# Group arrivals in shift mode, on the tree's database with placement parasitics or on the routed one
+# with its own. Each partition adds its internal insertion delay, as min and max over its registers.
+CLUSTER_STAGGER_ODB ?= $(CLUSTER_CTS_ODB)
+CLUSTER_STAGGER_SPEF ?=
+CLUSTER_STAGGER_LATENCY_slow ?= 119 190
+CLUSTER_STAGGER_LATENCY_fast ?= 68 121
 cluster-stagger:
 	mkdir -p $(CLUSTER_REPORTS)
 	for corner in slow fast; do \
-	  CLUSTER_ODB=$(CLUSTER_PLACED_ODB) STAGGER_CORNER=$$corner PARTITION_NETLIST=$(PARTITION_NETLIST) \
+	  latency="$(CLUSTER_STAGGER_LATENCY_slow)"; test $$corner = fast && latency="$(CLUSTER_STAGGER_LATENCY_fast)"; \
+	  CLUSTER_ODB=$(CLUSTER_STAGGER_ODB) STAGGER_CORNER=$$corner PARTITION_NETLIST=$(PARTITION_NETLIST) \
+	    STAGGER_PARTITION_LATENCY="$$latency" $(if $(CLUSTER_STAGGER_SPEF),STAGGER_SPEF=$(CLUSTER_STAGGER_SPEF)) \
 	    $(CLUSTER_OPENROAD) $(CLUSTER_ROOT)/scripts/stagger_gaps.tcl > $(CLUSTER_REPORTS)/stagger_$$corner.log; \
 	  status=$$?; tail -12 $(CLUSTER_REPORTS)/stagger_$$corner.log; test $$status -eq 0 || exit 1; \
 	done

@@ -30,11 +30,41 @@ export PDN_TCL = $(CLUSTER_FLOW)/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
 # placement
+# The placer places the pins again within the footprint's regions. The channel regions need M3 beside
+# M5 to hold the scan ports.
+export IO_PLACER_V = M3 M5
 export PLACE_DENSITY = 0.55
 # The timing-driven global placer diverged (GPL-0307) at the stock step of 1.05 with the spine regions.
 export MAX_PLACE_STEP_COEF = 1.02
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(CLUSTER_FLOW)/repair.tcl
 
-# final report
+# clock tree
+# The partitions' insertion delay is the mean over their registers, late at the slow corner and early
+# at the fast one, from the routed partition's clock report.
+export PRE_CTS_TCL = $(CLUSTER_FLOW)/cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CLUSTER_FLOW)/cts_repair.tcl
+export CLUSTER_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+export CLUSTER_PARTITION_LATENCY_PS = 173 92
+# min and max over the partition's registers and macros, slow late and fast early
+export CLUSTER_PARTITION_INSERTION_PS = 119 190 68 102
+
+# timing repair after the tree and at global route
+export HOLD_SLACK_MARGIN = 10
+export HOLD_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
+
+# routing
+export SLEW_MARGIN = 20
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_ROOT)/flow/common/route.tcl
+export ROUTE_SETUP_LIMIT_PS = -25
+export ROUTE_HOLD_LIMIT_PS = 0
+
+# final report and layout
 export PRE_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/final.tcl
+export POST_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/final_report.tcl
+export ADDITIONAL_GDS = $(CLUSTER_ROOT)/build/partition/results/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(CLUSTER_VIEWS)/tfp_partition_typ.lib

@@ -81,7 +81,7 @@ foreach in $scan_in out $scan_out group $scan_group {
         lappend east_scan $in $out
     }
 }
-set_io_pin_constraint -pin_names $west_scan -region [lindex $channel_regions 0] -group -order
-set_io_pin_constraint -pin_names $east_scan -region [lindex $channel_regions 2] -group -order
+set_io_pin_constraint -pin_names $west_scan -region [lindex $channel_regions 0]
+set_io_pin_constraint -pin_names $east_scan -region [lindex $channel_regions 2]
 
 place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks

@@ -16,7 +16,9 @@ foreach in_term [scan_ports scan_in*] out_term [scan_ports scan_out*] {
 }
 set group_chains [top_chain_groups $group_of [llength $top_inputs]]
 
-# top chains, a serpentine over bands of ten rows within each group
+# Top chains, a serpentine over bands of ten rows within each group. In group 1 the APB domain's flops
+# come first, so that exactly one chain passes from the APB domain into the core.
+set apb_flops [apb_domain_flops]
 set band [ord::microns_to_dbu 2.7]
 for {set group 0} {$group < 4} {incr group} {
     set flops {}
@@ -30,9 +32,10 @@ for {set group 0} {$group < 4} {incr group} {
         }
         lassign [$inst getLocation] x y
         set row [expr {$y / $band}]
-        lappend flops [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+        set domain [expr {$name in $apb_flops ? 0 : 1}]
+        lappend flops [list $domain $row [expr {$row % 2 ? -$x : $x}] $inst]
     }
-    set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
+    set flops [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $flops]]]
     set chains [lsearch -all $group_chains $group]
     set count [llength $chains]
     set total [llength $flops]
@@ -40,7 +43,7 @@ for {set group 0} {$group < 4} {incr group} {
         set chain [lindex $chains $k]
         set members [lrange $flops [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
         # a chain must not end on a synchronizer's first stage, so such a flop swaps with the one before
-        if {[string match *stage1* [[lindex $members end 2] getName]]} {
+        if {[string match *stage1* [[lindex $members end 3] getName]]} {
             set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
         }
         set in_term [lindex $top_inputs $chain]
@@ -50,12 +53,12 @@ for {set group 0} {$group < 4} {incr group} {
             $in_term connect $previous
         }
         foreach flop $members {
-            set si [[lindex $flop 2] findITerm SI]
+            set si [[lindex $flop 3] findITerm SI]
             if {[$si getNet] != "NULL"} {
                 $si disconnect
             }
             $si connect $previous
-            set previous [scan_output_net [lindex $flop 2]]
+            set previous [scan_output_net [lindex $flop 3]]
         }
         set out_term [lindex $top_outputs $chain]
         set old [$out_term getNet]
@@ -64,7 +67,8 @@ for {set group 0} {$group < 4} {incr group} {
             remove_tie_net $old
         }
         $out_term connect $previous
-        utl::info FLW 922 "group $group chain [$in_term getName]: [llength $members] flops"
+        set apb_count [llength [lsearch -all -index 0 $members 0]]
+        utl::info FLW 922 "group $group chain [$in_term getName]: [llength $members] flops, $apb_count of the APB domain"
     }
 }
 
@@ -78,6 +82,7 @@ foreach inst [$block getInsts] {
 if {$unassigned} {
     utl::error FLW 924 "$unassigned scan flops are outside every stagger group"
 }
+check_chain_lengths $top_inputs
 
 # The scan enable reaches every scan flop and clock gate, and test_mode every test mux, but functional
 # mode holds both by case analysis, so repair_design would leave them single unbuffered nets. They are

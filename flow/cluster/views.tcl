@@ -31,6 +31,9 @@ foreach command {set_driving_cell set_case_analysis} {
 source $::env(CLUSTER_PLATFORM)/setRC.tcl
 estimate_parasitics -placement
 
+# The model includes the partition's own clock tree, where it has one, as insertion delay.
+set_propagated_clock [all_clocks]
+
 write_timing_model -library_name tfp_partition_$corner -cell_name tfp_partition $views/tfp_partition_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/tfp_partition.lef

@@ -29,8 +29,10 @@ export MACRO_PLACEMENT_TCL = flow/partition/macros.tcl
 # regfile pairs west to east by wrapper path: meter buckets, recovery state, counters
 export PARTITION_REGFILE_PAIRS = g_state_word[1] g_state_word[0] g_state_word[2]
 export MACRO_PLACE_HALO = 1 1
+# Rows stop outside the grid's macro halo of 1 um. Rows left inside it above and below the identification
+# SRAM had no strap over 33 um of their rails and read 0.7% of static drop.
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = flow/partition/pdn.tcl
 export POST_PDN_TCL = flow/common/supply_check.tcl
 export MAX_ROUTING_LAYER = M6
@@ -40,3 +42,36 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = flow/partition/place.tcl
+
+# clock tree
+# The macros' clock pins are taken off the clock net for the tree and hang on a branch of their own after it.
+export PRE_CTS_TCL = flow/partition/cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/partition/cts_repair.tcl
+export PARTITION_SDC = constraints/partition/func.sdc
+export PARTITION_MACRO_LEAD_PS = 45
+
+# timing repair after the tree and at global route
+# Routing took 5 to 10 ps of hold slack from the global-route estimate, and flat timing at the top takes
+# about 5 ps more, so hold is repaired to 10 ps.
+export HOLD_SLACK_MARGIN = 10
+export HOLD_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
+
+# routing
+# Extraction after routing gave a few long scan-out nets 9% more slew than the global-route estimate, so
+# slew is repaired with a margin.
+export SLEW_MARGIN = 20
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = flow/common/route.tcl
+export ROUTE_SETUP_LIMIT_PS = -25
+export ROUTE_HOLD_LIMIT_PS = 0
+
+# final report and views
+# Routing can leave a few ps of setup at the slow corner that global route did not show. Cells on those
+# paths take the SLVT flavour of the same footprint, which changes no wire.
+export PRE_FINAL_REPORT_TCL = flow/partition/eco.tcl
+export PARTITION_ECO_SETUP_MARGIN_PS = 3
+export PARTITION_ECO_HOLD_MARGIN_PS = 4
+export POST_FINAL_REPORT_TCL = flow/partition/final.tcl
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -1,0 +1,69 @@
+CHECKS_PYTHON ?= python3
+CHECKS_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
+CHECKS_STA = sta -no_init -no_splash -threads 4 -exit
+CHECKS_MACRO_MODELS = $(sort $(wildcard sim/*.sv))
+
+CHECKS_PARTITION_RESULTS ?= build/partition/results
+CHECKS_PARTITION_VIEWS ?= build/partition/views
+CHECKS_CLUSTER_RESULTS ?= build/cluster/results
+CHECKS_PARTITION_NETLIST ?= $(CHECKS_PARTITION_RESULTS)/6_final.v
+CHECKS_PARTITION_ODB ?= $(CHECKS_PARTITION_RESULTS)/6_final.odb
+CHECKS_CLUSTER_NETLIST ?= $(CHECKS_CLUSTER_RESULTS)/6_final.v
+CHECKS_CLUSTER_ODB ?= $(CHECKS_CLUSTER_RESULTS)/6_final.odb
+CHECKS_CLUSTER_SPEF ?= $(CHECKS_CLUSTER_RESULTS)/6_final.spef
+# the partition's parasitics, with CORNER standing for slow or fast
+CHECKS_PARTITION_SPEF ?= $(CHECKS_PARTITION_VIEWS)/tfp_partition_CORNER.spef
+
+.PHONY: checks scan-sim-partition scan-sim-cluster four-state flat-timing checks-partition checks-cluster
+
+checks: four-state scan-sim-partition checks-partition scan-sim-cluster checks-cluster flat-timing
+
+# scan shift, capture and unload through every chain of the final netlists
+scan-sim-partition:
+	mkdir -p build/scan_sim
+	$(CHECKS_PYTHON) scripts/scan_sim.py --top tfp_partition --netlist $(CHECKS_PARTITION_NETLIST) \
+	  --models $(CHECKS_MACRO_MODELS) --out build/scan_sim/partition --timeout 1800 | tee build/scan_sim/partition.log; \
+	  exit $${PIPESTATUS[0]}
+
+scan-sim-cluster:
+	mkdir -p build/scan_sim
+	$(CHECKS_PYTHON) scripts/scan_sim.py --top tfp_cluster --netlist $(CHECKS_CLUSTER_NETLIST) \
+	  --partition-netlist $(CHECKS_PARTITION_NETLIST) --models $(CHECKS_MACRO_MODELS) \
+	  --out build/scan_sim/cluster --timeout 5400 | tee build/scan_sim/cluster.log; \
+	  exit $${PIPESTATUS[0]}
+
+# no unknown control output after each reset, on the RTL
+four-state:
+	mkdir -p build/checks
+	$(CHECKS_PYTHON) scripts/four_state.py --out build/checks/four_state | tee build/checks/four_state.log; \
+	  exit $${PIPESTATUS[0]}
+
+# timing of the top with every partition read from its own netlist and parasitics, a session for each
+# mode and corner
+flat-timing:
+	mkdir -p build/flat
+	status=0; \
+	for mode in func shift capture; do \
+	  for corner in slow fast; do \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=build/flat FLOW_HOME=$(FLOW_HOME) \
+	    FLAT_TOP_NETLIST=$(CHECKS_CLUSTER_NETLIST) FLAT_TOP_SPEF=$(CHECKS_CLUSTER_SPEF) \
+	    FLAT_PARTITION_NETLIST=$(CHECKS_PARTITION_NETLIST) \
+	    FLAT_PARTITION_SPEF=$$(echo $(CHECKS_PARTITION_SPEF) | sed "s/CORNER/$$corner/") \
+	      timeout 1800 $(CHECKS_STA) scripts/flat_timing.tcl > build/flat/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL) ' build/flat/$${mode}_$$corner.log || { echo "FAIL $${mode}_$$corner: no result"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# budgets and floorplan on the final databases
+checks-partition:
+	mkdir -p build/checks
+	FLOW_HOME=$(FLOW_HOME) FLOORPLAN_DB=$(CHECKS_PARTITION_ODB) $(CHECKS_OPENROAD) scripts/check_floorplan.tcl \
+	  | tee build/checks/partition_floorplan.log; status=$${PIPESTATUS[0]}; \
+	CHECK_DB=$(CHECKS_PARTITION_ODB) $(CHECKS_OPENROAD) scripts/check_final.tcl | tee build/checks/partition_final.log; \
+	  final=$${PIPESTATUS[0]}; test $$status -eq 0 && test $$final -eq 0
+
+checks-cluster:
+	mkdir -p build/checks
+	CHECK_DB=$(CHECKS_CLUSTER_ODB) CHECK_PARTITION_DB=$(CHECKS_PARTITION_ODB) $(CHECKS_OPENROAD) scripts/check_final.tcl \
+	  | tee build/checks/cluster_final.log; exit $${PIPESTATUS[0]}

@@ -88,7 +88,7 @@ marked planned has not been built or run yet. The sections named are those of "C
      - The delay line's input is gated off outside ``shift``, the stagger select has a clock-gating check, and the
        tester changes ``scan_enable`` only after ``scan_clk`` has been low for a full period.
      - Clock-gating check in the shift and capture SDCs, and load, capture and unload in the scan simulation,
-       planned.
+       run on the routed partition and on the top's global-route netlist (K1).
    * - R11
      - A core reset during a partition write returns ``pslverr`` while the core, out of reset, still sees the
        request and later acknowledges it. The next read then completes with the old write's response.

@@ -862,6 +862,15 @@ The recovery protocol and the partition's read-update-write pipeline are model-c
 found and what their writer had to decide are in "Chaiya-TFP protocol and pipeline models". The faults found in
 the review of this plan, and the test or run that covers each, are in "Chaiya-TFP design review".
 
+RTL freeze
+----------
+
+The RTL is frozen from commit ea733b8, whose last change set the scan ports for chains of one length. A later change
+to ``rtl/`` needs a reason from a report, a review or a failing test, and the commit message names it. Coverage
+(lines and branches, at least 90% each) runs in CI from the freeze on. The one change that the runs so far point to
+is the length of the shift delay line (``DELAY_STAGES``), which waits until the group trees are balanced in
+``shift`` (run record C2).
+
 Planned and measured sizes
 --------------------------
 
@@ -885,16 +894,16 @@ placement run P2 of the partition (the run records give the reports).
      - 3,212 um2 placed, without macros and taps
    * - partition hold buffers
      - under 8% of cell area (460 um2 reserved)
-     - not yet measured at 12 contexts (3.8% in a trial clock tree at 8 contexts)
+     - 209.0 um2, 5.71% of cell area, routed (P4)
    * - partition scan flops and chains
      - set at the first scan insertion
      - 3,903 scan flops in 19 chains of 205 and 206
    * - partition outline
      - 151.956 by 101.25 um
-     - 154.332 by 102.870 um (3:2), 53.7% with the hold budget
+     - 154.332 by 102.870 um (3:2), 15,876 um2, 53.2% routed (P4)
    * - die
      - about 664 by 332 um
-     - 673.328 by 336.664 um (2:1), from the partition outline, 12 um channels and 10 um margins
+     - 673.328 by 336.664 um (2:1), 226,683 um2, from the partition outline, 12 um channels and 10 um margins
    * - ``CONTEXTS``
      - 8 (allowed 4 to 12)
      - 12

@@ -75,3 +75,47 @@ macros, taps and fill.
      -
      -
      - ``shift_hold_r2.rst``
+   * - P3
+     - partition
+     - ea733b8
+     - routed, GDS, views; ``signoff --only timing,layout``
+     - -1.1
+     - -1.1
+     - +4.8
+     - 0
+     - 0
+     - 3,660
+     - ``partition_route_1.rst``
+   * - P4
+     - partition
+     - 09afadb
+     - routed, GDS, views; full ``signoff run`` of both variants
+     - +12.4
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 3,659
+     - ``partition_route_1.rst``
+   * - C2
+     - cluster
+     - 09afadb
+     - clock tree and global route; detailed route unfinished
+     - +0.8
+     - 0
+     - +10.0
+     - 0
+     - 15,240 after the first pass
+     - 4,453
+     - ``cluster_cts_1.rst``
+   * - K1
+     - both
+     - 09afadb
+     - own checks on P3, P4 and C2
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``checks_1.rst``

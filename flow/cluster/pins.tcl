@@ -39,7 +39,8 @@ set_io_pin_constraint -pin_names $east -region right:$spine_low-$spine_high -gro
 # The core clock stands exactly at the centre of the south edge, in the middle channel, with the
 # other clocks, resets, test controls and the APB target's pins beside it.
 set centre [expr {$die_width / 2.0}]
-place_pin -pin_name clk -layer M5 -location [list $centre 0] -pin_size {0.024 0.2}
+# the location is the pin's centre, so half its height up from the edge
+place_pin -pin_name clk -layer M5 -location [list $centre 0.1] -pin_size {0.024 0.2}
 set controls [concat [bus_bits rst_n] [bus_bits pclk] [bus_bits presetn] [bus_bits scan_clk] \
     [bus_bits test_mode] [bus_bits scan_enable]]
 set_io_pin_constraint -pin_names $controls -region [lindex $channel_regions 1]

@@ -94,12 +94,36 @@ P4 figures
    * - Macro lead at SS / FF (ps)
      - 41.5 / 16.6
      - 46.7 / 20.1
-   * - IR drop VDD / VSS
+   * - IR drop VDD / VSS, func
      - 0.534% / 0.695%
-     - see the full run in the run table
+     - 0.35% / 0.35%
+   * - IR drop VDD / VSS, shift variant
+     - not run
+     - 0.12% / 0.12%
 
 The macros lead the registers by 46.7 ps at SS, inside the plan's 40 to 50 ps, but by only 20.1 ps at FF, since
 the branch's wires do not scale with the corner. No macro input needed a hold buffer, so the lead was left as it is.
 
 Hold at FF is 0.6 ps in the flow and 1.7 ps in signoff, at ``scan_in`` port paths. Flat timing at the top is
 expected to read a few picoseconds worse than the partition alone, so this margin is small.
+
+Full sign-off of P4
+-------------------
+
+``signoff run signoff/tfp_partition.toml`` passed 27 checks and failed only ``record``, because
+``runs/signoff.csv`` held no layout figures yet:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 2404 s
+   PASS  drc          3 of 3 items passed, 2755 s
+   PASS  gatesim      20 of 20 items passed, 2997 s
+   FAIL  record       8 of 9 items passed, 0 s
+           fail listed: 11 figures are not in runs/signoff.csv (--record writes them): cell_area_um2, core_area_um2, die_area_um2, excepted_endpoints, exceptions and 6 more
+   figures: ... die_area_um2=15876 core_area_um2=15600 cell_area_um2=3596.5 wire_length_um=1.7977e+05 power_mw=39.875 period_ns=1.111 setup_slack_ns=0.012388 hold_slack_ns=0.001654
+
+The IR drop is 0.35% on both rails at 39.9 mW, against 0.4%. The SRAMs' power is only what their Liberty and the
+specification's figures give, so power and drop are estimates. The drc check ran the deck on 36 of the die's 176
+windows, as signoff does by default. The shift variant (``signoff/tfp_partition_shift.toml``) first failed its power
+check because the shift run drove the core clock at 1.111 ns while the mode signs off at 4 ns; it now passes the
+bench ``+period_ns=4.0`` and takes power over the shift phase, and reads 0.12% of drop on both rails.

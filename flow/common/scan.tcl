@@ -141,31 +141,3 @@ proc remove_tie_net { net } {
     odb::dbNet_destroy $net
   }
 }
-
-# chain lengths as traced from each scan input through SI pins, and through buffers on the way
-proc scan_chain_lengths { in_pattern } {
-  set lengths {}
-  foreach term [scan_ports $in_pattern] {
-    set net [$term getNet]
-    set length 0
-    while { $net != "NULL" } {
-      set next "NULL"
-      set through "NULL"
-      foreach iterm [$net getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        set master [[[$iterm getInst] getMaster] getName]
-        if { $pin == "SI" } {
-          incr length
-          set next [[[$iterm getInst] findITerm QN] getNet]
-          break
-        }
-        if { $pin == "A" && [regexp {^(BUF|HB)} $master] } {
-          set through [[[$iterm getInst] findITerm Y] getNet]
-        }
-      }
-      set net [expr { $next != "NULL" ? $next : $through }]
-    }
-    lappend lengths $length
-  }
-  return $lengths
-}

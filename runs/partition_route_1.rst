@@ -126,4 +126,5 @@ The IR drop is 0.35% on both rails at 39.9 mW, against 0.4%. The SRAMs' power is
 specification's figures give, so power and drop are estimates. The drc check ran the deck on 36 of the die's 176
 windows, as signoff does by default. The shift variant (``signoff/tfp_partition_shift.toml``) first failed its power
 check because the shift run drove the core clock at 1.111 ns while the mode signs off at 4 ns; it now passes the
-bench ``+period_ns=4.0`` and takes power over the shift phase, and reads 0.12% of drop on both rails.
+bench ``+period_ns=4.0`` and takes power over the shift phase, and reads 0.12% of drop on both rails. Its full run
+then passed 27 checks and failed only ``record``, for want of a row in ``runs/signoff.csv``.

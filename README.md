@@ -10,7 +10,7 @@ built in ASAP7 at 900 MHz as a top level, `tfp_cluster`, holding eight identical
 ![placed cluster top](doc/images/cluster_placed.png)
 
 **Status: not signed off.** The partition is routed to GDS with its views. Its full `signoff run` passes every
-check but `record`, whose figures were not yet in `runs/signoff.csv`, and its shift variant passes power and IR.
+check but `record`, whose figures were not yet in `runs/signoff.csv`, and so does its shift variant.
 The top has its scan chains, group clock trees and global route, but its detailed route has not finished, so it has
 no GDS, and its full `signoff run` fails every check that needs a routed database. Every open item is in
 `signoff/pending` with its figure and cause. The routed partition is in `doc/images/partition_routed.png`.

@@ -128,3 +128,6 @@ windows, as signoff does by default. The shift variant (``signoff/tfp_partition_
 check because the shift run drove the core clock at 1.111 ns while the mode signs off at 4 ns; it now passes the
 bench ``+period_ns=4.0`` and takes power over the shift phase, and reads 0.12% of drop on both rails. Its full run
 then passed 27 checks and failed only ``record``, for want of a row in ``runs/signoff.csv``.
+
+A second full run with ``--record`` wrote the 18 figures to ``runs/signoff.csv`` and ended with
+``SIGNOFF PASS tfp_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record``.

@@ -1,0 +1,19 @@
+name,figure,value
+tfp_partition,bench_accepted_per_cycle,1
+tfp_partition,bench_shift_end_ns,19043
+tfp_partition,bench_shift_start_ns,9443
+tfp_partition,bench_uncontended_latency_cycles,13
+tfp_partition,bench_workload_end_ns,54103
+tfp_partition,bench_workload_start_ns,36321
+tfp_partition,cell_area_um2,3596.46
+tfp_partition,core_area_um2,15599.5
+tfp_partition,die_area_um2,15876.1
+tfp_partition,excepted_endpoints,0
+tfp_partition,exceptions,6
+tfp_partition,hold_slack_ns,0.001654
+tfp_partition,period_ns,1.111
+tfp_partition,power_mw,39.875
+tfp_partition,setup_slack_ns,0.012388
+tfp_partition,synth_cells,22621
+tfp_partition,timed_endpoints,23566
+tfp_partition,wire_length_um,179766

@@ -9,8 +9,8 @@ built in ASAP7 at 900 MHz as a top level, `tfp_cluster`, holding eight identical
 
 ![placed cluster top](doc/images/cluster_placed.png)
 
-**Status: not signed off.** The partition is routed to GDS with its views. Its full `signoff run` passes every
-check but `record`, whose figures were not yet in `runs/signoff.csv`, and so does its shift variant.
+**Status: not signed off.** The partition is routed to GDS with its views, and its full `signoff run` (with
+`--record`) gives SIGNOFF PASS. Its shift variant passes every check but `record`, which has no row for it yet.
 The top has its scan chains, group clock trees and global route, but its detailed route has not finished, so it has
 no GDS, and its full `signoff run` fails every check that needs a routed database. Every open item is in
 `signoff/pending` with its figure and cause. The routed partition is in `doc/images/partition_routed.png`.

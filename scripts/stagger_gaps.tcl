@@ -119,6 +119,35 @@ for {set group 0} {$group < 4} {incr group} {
         set failed 1
     }
 }
+# the delay lines' own delay from the first stage's input to the last stage's output
+foreach line {1 3} {
+    set stages {}
+    foreach cell [get_cells -filter "ref_name =~ HB*" *] {
+        set name [get_full_name $cell]
+        if {[regexp "^u_clock_control/u_delay_$line/g_stage\\\\?\\\[(\\d+)\\\\?\\\]" $name -> index]} {
+            lappend stages [list $index $name]
+        }
+    }
+    if {![llength $stages]} {
+        puts "no stages found in delay line $line"
+        exit 2
+    }
+    set stages [lsort -integer -index 0 $stages]
+    set first [get_pins "[lindex $stages 0 1]/A"]
+    set last [get_pins "[lindex $stages end 1]/Y"]
+    set times {}
+    foreach side {min max} {
+        set from [sta::vertex_worst_arrival_path_rf [lindex [$first vertices] 0] rise $side]
+        set to [sta::vertex_worst_arrival_path_rf [lindex [$last vertices] 0] rise $side]
+        if {$from == "NULL" || $to == "NULL"} {
+            puts "no arrival through delay line $line"
+            exit 2
+        }
+        lappend times [expr {[sta::time_sta_ui [$to arrival]] - [sta::time_sta_ui [$from arrival]]}]
+    }
+    puts [format "delay line %d: %d stages, %.1f ps early, %.1f ps late, %.1f and %.1f ps a stage" $line \
+        [llength $stages] {*}$times [expr {[lindex $times 0] / [llength $stages]}] [expr {[lindex $times 1] / [llength $stages]}]]
+}
 puts "gap        ps"
 foreach {from to} {0 1 1 2 2 3 3 0} {
     set next [expr {$early($to) + ($to == 0 ? $period : 0)}]

@@ -98,7 +98,8 @@ for {set group 0} {$group < 5} {incr group} {
     }
 }
 
-# resets, against the tester's clock
-set outside [at_mean_arrival scan_clk]
+# Every asynchronous reset pin that rst_n and presetn reach is clocked by group 1 in this mode, so the
+# resets are timed against that group's clock, as its scan ports are.
+set outside [at_mean_arrival scan_clk_group1]
 set_input_delay {*}$outside -max 1200 [get_ports {rst_n presetn}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n presetn}]

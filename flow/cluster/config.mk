@@ -40,16 +40,24 @@ export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(CLUSTER_FLOW)/repair.tcl
 
 # clock tree
-# The partitions' insertion delay is the mean over their registers, late at the slow corner and early
-# at the fast one, from the routed partition's clock report.
+# The trunk, the root buffers, the branches and the column points are built by script in SLVT; the tree
+# builder builds the quarter trees below them. The quarters are aimed at the middle of the partition's
+# register insertion (min and max over its registers and macros, slow late and fast early, from the
+# routed partition's clock report).
 export PRE_CTS_TCL = $(CLUSTER_FLOW)/cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+export CLUSTER_STRUCTURE_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLUSTER_TRUNK_STAGES = 2
+export CLUSTER_BRANCH_STAGES = 3
+export CLUSTER_SHIFT_GATE_DELAY_CELL = HB4xp67_ASAP7_75t_R
+export CLUSTER_SHIFT_GATE_DELAY_STAGES = 2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CLUSTER_FLOW)/cts_repair.tcl
 export CLUSTER_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
-export CLUSTER_PARTITION_LATENCY_PS = 173 92
-# min and max over the partition's registers and macros, slow late and fast early
-export CLUSTER_PARTITION_INSERTION_PS = 119 190 68 102
+export CLUSTER_PARTITION_INSERTION_PS = 116 190 67 99
+# A set of quarter registers is moved when its mean lies outside this window around the target. The
+# window keeps every set inside the partitions' own spread, less 100 ps of skew.
+export CLUSTER_QUARTER_WINDOW_PS = -20 40
 
 # timing repair after the tree and at global route
 export HOLD_SLACK_MARGIN = 10
@@ -59,6 +67,7 @@ export HOLD_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
 export SLEW_MARGIN = 20
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_ROOT)/flow/common/route.tcl
+export ROUTE_REPORT_TCL = $(CLUSTER_FLOW)/route_report.tcl
 export ROUTE_SETUP_LIMIT_PS = -25
 export ROUTE_HOLD_LIMIT_PS = 0
 

@@ -5,24 +5,161 @@ source $::env(CLUSTER_SDC)
 # and above, so their wires are estimated on M5.
 set_wire_rc -clock -layer M5
 
-# The partitions' clock pins and the APB root mux's test input leave the group nets, so that each
-# group's tree is built over the top's own registers. The clock stage hangs them back on the trees,
-# each where its arrival suits it.
+# Above the group roots the clock is not left to the tree builder. A trunk runs from clk up the middle
+# channel to the clock control at the centre of the spine, each group multiplexer drives one root buffer,
+# and four branches of equal length carry the groups to their column points. The tree builder builds
+# only the quarter trees of the spine and the APB domain's tree.
+source $::env(CLUSTER_FLOW)/clock_structure.tcl
+
 set block [ord::get_db_block]
-set detached 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "tfp_partition"} {
-        [$inst findITerm clk] disconnect
-        incr detached
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set buffer_master [[ord::get_db] findMaster $::env(CLUSTER_STRUCTURE_BUFFER)]
+
+# functional clock path in SLVT
+set functional_path [list u_clock_control/u_core_root_mux/u_mux]
+for {set group 0} {$group < 4} {incr group} {
+    lappend functional_path "u_clock_control/g_capture\\\[$group\\\].u_gate" \
+        "u_clock_control/g_group\\\[$group\\\].u_group_mux/u_mux"
+}
+foreach name $functional_path {
+    swap_to_slvt [clock_inst $name]
+}
+
+# root cells together at the centre of the spine, groups 0 and 1 on its west side and 2 and 3 on its
+# east side, each pair in two lanes
+set row [ord::microns_to_dbu 0.27]
+set step [ord::microns_to_dbu 1.5]
+move_cell [clock_inst u_clock_control/u_core_root_mux/u_mux] $centre_x $centre_y
+for {set group 0} {$group < 4} {incr group} {
+    set side($group) [expr {$group < 2 ? -1 : 1}]
+    set lane($group) [expr {$group == 0 || $group == 3 ? 1 : -1}]
+    set lane_y($group) [expr {$centre_y + $lane($group) * 3 * $row}]
+    set gate_y [expr {$centre_y + $lane($group) * 8 * $row}]
+    move_cell [clock_inst "u_clock_control/g_capture\\\[$group\\\].u_latch"] [expr {$centre_x + $side($group) * 2 * $step}] $gate_y
+    move_cell [clock_inst "u_clock_control/g_capture\\\[$group\\\].u_gate"] [expr {$centre_x + $side($group) * $step}] $gate_y
+    move_cell [clock_inst "u_clock_control/g_group\\\[$group\\\].u_group_mux/u_mux"] [expr {$centre_x + $side($group) * $step}] \
+        $lane_y($group)
+}
+
+# trunk
+set clk_net [[$block findBTerm clk] getNet]
+set clk_pin_y [lindex [clock_bterm_location clk] 1]
+set trunk_loads [net_loads $clk_net]
+set stages $::env(CLUSTER_TRUNK_STAGES)
+set head ""
+for {set stage $stages} {$stage >= 1} {incr stage -1} {
+    set y [expr {$clk_pin_y + ($centre_y - $clk_pin_y) * $stage / ($stages + 1)}]
+    set buffer [structure_buffer $buffer_master clkbuf_trunk_$stage $centre_x $y]
+    if {$head eq ""} {
+        foreach load $trunk_loads {
+            $load disconnect
+            $load connect [[$buffer findITerm Y] getNet]
+        }
+    } else {
+        $head connect [[$buffer findITerm Y] getNet]
+    }
+    set head [$buffer findITerm A]
+}
+$head connect $clk_net
+
+# branches and column points
+for {set group 0} {$group < 4} {incr group} {
+    set column_x($group) [partition_pin_x [$block findInst u_partition_[expr {2 * $group}]]]
+}
+set apb_mux [clock_inst u_clock_control/u_apb_root_mux/u_mux]
+set branch_stages $::env(CLUSTER_BRANCH_STAGES)
+for {set group 0} {$group < 4} {incr group} {
+    set mux [clock_inst "u_clock_control/g_group\\\[$group\\\].u_group_mux/u_mux"]
+    set root_net [[$mux findITerm Y] getNet]
+    set loads [net_loads $root_net]
+    set partner [expr {$group < 2 ? 1 - $group : 5 - $group}]
+    set half_x [expr {($column_x($group) + $column_x($partner)) / 2}]
+
+    # root buffer beside the multiplexer, where the branch starts
+    set start_x [expr {$centre_x + $side($group) * 2 * $step}]
+    set root [structure_buffer $buffer_master clkbuf_root_$group $start_x $lane_y($group)]
+    [$root findITerm A] connect $root_net
+    set tail [[$root findITerm Y] getNet]
+    set path [list [list $start_x $lane_y($group)] [list $half_x $lane_y($group)] [list $column_x($group) $lane_y($group)]]
+
+    # branch buffers at equal fractions of the path, the column buffer at its end
+    for {set stage 1} {$stage <= $branch_stages} {incr stage} {
+        lassign [path_point $path [expr {double($stage) / $branch_stages}]] x y
+        set name [expr {$stage == $branch_stages ? "clkbuf_column_$group" : "clkbuf_branch_${group}_$stage"}]
+        set buffer [structure_buffer $buffer_master $name $x $y]
+        [$buffer findITerm A] connect $tail
+        set tail [[$buffer findITerm Y] getNet]
+    }
+    set column_net($group) $tail
+
+    # the column point drives both partitions, the head of the quarter tree and, for group 1, the APB
+    # domain's test clock
+    set quarter ""
+    foreach load $loads {
+        set inst [$load getInst]
+        $load disconnect
+        if {[[$inst getMaster] getName] eq "tfp_partition"} {
+            $load connect $column_net($group)
+        } elseif {$inst == $apb_mux} {
+            set apb_test [structure_buffer $buffer_master clkbuf_apb_test $column_x($group) [expr {$centre_y - 10 * $row}]]
+            [$apb_test findITerm A] connect $column_net($group)
+            $load connect [[$apb_test findITerm Y] getNet]
+        } else {
+            if {$quarter eq ""} {
+                set quarter [structure_buffer $buffer_master clkbuf_quarter_$group $column_x($group) \
+                    [expr {$centre_y + $lane($group) * 10 * $row}]]
+                [$quarter findITerm A] connect $column_net($group)
+            }
+            $load connect [[$quarter findITerm Y] getNet]
+        }
+    }
+    set quarter_net($group) [expr {$quarter eq "" ? "" : [[$quarter findITerm Y] getNet]}]
+    utl::info FLW 951 [format "group %d: root, %d branch stages over %.1f um, column point at x = %.3f um, %d loads" \
+        $group $branch_stages [expr {[path_length $path] / double($dbu)}] [expr {$column_x($group) / double($dbu)}] [llength $loads]]
+}
+
+# The shift gates' latch and AND share one clock net, so their clock-gating hold at the fast corner is
+# met by a fixed delay between them. Hold repair does not run in shift.
+set hold_master [[ord::get_db] findMaster $::env(CLUSTER_SHIFT_GATE_DELAY_CELL)]
+for {set group 0} {$group < 4} {incr group} {
+    set gate [clock_inst "u_clock_control/g_shift\\\[$group\\\].u_gate"]
+    set enable [$gate findITerm B]
+    lassign [$gate getLocation] x y
+    for {set stage 0} {$stage < $::env(CLUSTER_SHIFT_GATE_DELAY_STAGES)} {incr stage} {
+        set delay [odb::dbInst_create $block $hold_master shift_gate_delay_${group}_$stage]
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        set net [odb::dbNet_create $block shift_gate_delay_${group}_${stage}_out]
+        set input [$enable getNet]
+        $enable disconnect
+        [$delay findITerm A] connect $input
+        [$delay findITerm Y] connect $net
+        $enable connect $net
     }
 }
-[[$block findInst u_clock_control/u_apb_root_mux/u_mux] findITerm A1] disconnect
-utl::info FLW 940 "clock tree: $detached partition clock pins and the APB root's test input taken off the group nets"
 
-# The tree builder moves a clock mux towards its loads, which would stretch the gated nets between the
-# clock control's cells. The clock control stays where placement put it, at the centre of the spine.
+# the tree builder's nets: each quarter, the APB domain and every gated net behind them
+set tree_roots {}
+for {set group 0} {$group < 4} {incr group} {
+    if {$quarter_net($group) ne ""} {
+        lappend tree_roots $quarter_net($group)
+    }
+}
+lappend tree_roots [[$apb_mux findITerm Y] getNet]
+set tree_nets [gated_nets $tree_roots]
+set tree_names [join [lmap net $tree_nets {$net getName}] " "]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_names]
+utl::info FLW 952 "tree builder nets: $tree_names"
+
+# legalise the moved and new cells, then hold the structure in place
+detailed_placement
 foreach inst [$block getInsts] {
-    if {[string match u_clock_control/* [$inst getName]]} {
+    if {[string match u_clock_control/* [$inst getName]] || [string match clkbuf_* [$inst getName]] ||
+        [string match shift_gate_delay_* [$inst getName]]} {
         $inst setPlacementStatus LOCKED
     }
 }
+check_placement -verbose

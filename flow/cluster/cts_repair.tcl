@@ -9,71 +9,25 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster $::env(CLUSTER_CLOCK_DELAY_CELL)]
-lassign $::env(CLUSTER_PARTITION_LATENCY_PS) latency_slow latency_fast
+set buffer_master [[ord::get_db] findMaster $::env(CLUSTER_STRUCTURE_BUFFER)]
 
-proc clock_buffer {master name x y} {
-    set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create [ord::get_db_block] "${name}_out"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    return $buffer
-}
+source $::env(CLUSTER_FLOW)/clock_structure.tcl
 
 # a buffer in front of the loads, which share one net
 proc buffer_loads {loads master name x y} {
-    set buffer [clock_buffer $master $name $x $y]
+    set buffer [structure_buffer $master $name $x $y]
     set net [[lindex $loads 0] getNet]
     foreach load $loads {
         $load disconnect
         $load connect [[$buffer findITerm Y] getNet]
     }
     [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
     return $buffer
 }
 
-proc net_loads {net} {
-    lmap iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set iterm
-    }
-}
-
 proc mean_arrival {pins min_max} {
-    estimate_parasitics -placement
     lindex [clock_arrival_summary $pins $min_max] 1
-}
-
-# The tree builder balances the four groups above their muxes with delay buffers in the clock control.
-# Those would delay the partitions too, so they come out, and each group is balanced below its root.
-set removed 0
-foreach inst [$block getInsts] {
-    if {[string match u_clock_control/delaybuf_* [$inst getName]]} {
-        set input [[$inst findITerm A] getNet]
-        set output [[$inst findITerm Y] getNet]
-        foreach load [net_loads $output] {
-            $load disconnect
-            $load connect $input
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        incr removed
-    }
-}
-utl::info FLW 948 "$removed delay buffers of the tree builder removed above the group roots"
-
-# group roots, their registers and their partitions
-set group_of [stagger_groups]
-for {set group 0} {$group < 4} {incr group} {
-    set root_mux($group) [$block findInst "u_clock_control/g_group\\\[$group\\\].u_group_mux/u_mux"]
-    set root_net($group) [[$root_mux($group) findITerm Y] getNet]
-    set registers($group) {}
-    set partition_pins($group) [list [get_pins u_partition_[expr {2 * $group}]/clk] \
-        [get_pins u_partition_[expr {2 * $group + 1}]/clk]]
-}
-dict for {name group} $group_of {
-    lappend registers($group) [get_pins $name/CLK]
 }
 
 # delay cells in front of a set of loads until their mean arrival is nearest the target; one cell gives
@@ -88,6 +42,7 @@ proc remove_delay_cell {loads} {
     }
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
+    estimate_parasitics -placement
 }
 
 proc delay_to_target {loads pins offset target master name x y} {
@@ -120,163 +75,148 @@ proc delay_to_target {loads pins offset target master name x y} {
     return [list $count $arrival]
 }
 
-# The groups' register trees are balanced to the latest of them at the slow corner, by delay cells at
-# the head of each tree.
-set target 0.0
-for {set group 0} {$group < 4} {incr group} {
-    set tree_loads($group) [net_loads $root_net($group)]
-    if {[llength $registers($group)]} {
-        set target [expr {max($target, [mean_arrival $registers($group) max])}]
+# The tree builder was given only the quarter trees, so it has no delay buffers above them.
+set structure_delays 0
+foreach inst [$block getInsts] {
+    if {[string match delaybuf* [$inst getName]]} {
+        set driver [[[$inst findITerm A] getNet] getName]
+        if {[string match clkbuf_* $driver] && ![string match clkbuf_quarter_* $driver]} {
+            incr structure_delays
+        }
     }
 }
-for {set group 0} {$group < 4} {incr group} {
-    if {[llength $registers($group)]} {
-        lassign [$root_mux($group) getLocation] x y
-        lassign [delay_to_target $tree_loads($group) $registers($group) 0.0 $target $delay_master \
-            clkdly_tree_$group $x $y] cells arrival
-        utl::info FLW 944 [format "group %d registers: %d delay cells, mean %.1f ps at the slow corner" $group $cells $arrival]
-    }
+if {$structure_delays} {
+    utl::error FLW 955 "$structure_delays delay buffers of the tree builder on the clock structure above the quarters"
 }
 
-# Each column's two partitions take a column buffer at mid-spine between their clock pins. It taps the
-# group's tree where the partitions can lead the registers by their own insertion delay: among the tree
-# nets that arrive early enough, less the column's own share, the one nearest the column. Repeaters
-# carry a long tap wire, and delay cells in front of the column make up the rest. If the pins still
-# come late, the tap moves up the tree by the excess. Group 2 has no registers, so its partitions tap
-# its root.
-set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
-set repeater_span [ord::microns_to_dbu 80]
-set die [$block getDieArea]
-set spine_middle [expr {([$die yMin] + [$die yMax]) / 2}]
+# The tree builder balances neither the gated nets against the ungated registers nor one gated net
+# against another. Each set of registers behind one head, the quarter's own register tree or a clock
+# gate, is brought near the target: the mean partition pin arrival plus the middle of the partition's
+# insertion at the slow corner. An early set gets delay cells in front of its head, and a late gate
+# takes its clock from the column point through a buffer of its own. All of it lies below the column
+# points, so the branches stay matched.
+lassign $::env(CLUSTER_PARTITION_INSERTION_PS) inside_slow_min inside_slow_max
+set partition_pins [get_pins u_partition_*/clk]
+set pins_slow [mean_arrival $partition_pins max]
+set target [expr {$pins_slow + ($inside_slow_min + $inside_slow_max) / 2.0}]
+lassign $::env(CLUSTER_QUARTER_WINDOW_PS) early late
+utl::info FLW 956 [format "partition pins at %.1f ps at the slow corner, quarter registers aimed at %.1f ps, %.1f to %.1f ps" \
+    $pins_slow $target [expr {$target + $early}] [expr {$target + $late}]]
 
-proc tree_tap {root wanted x y} {
-    worst_slack -max
-    set inside {}
-    set earlier {}
-    set nets [list $root]
+# clock pins of the flops behind a net, through buffers and, unless told to stop, clock gates
+proc flops_behind {net through_gates} {
+    set pins {}
+    set nets [list $net]
     while {[llength $nets]} {
         set nets [lassign $nets net]
-        foreach iterm [net_loads $net] {
-            set inst [$iterm getInst]
-            if {![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_column_* [$inst getName]]} {
-                continue
-            }
-            set output [[$inst findITerm Y] getNet]
-            if {$output == "NULL"} {
-                continue
-            }
-            lappend nets $output
-            set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins [$inst getName]/Y] vertices] 0] rise max]
-            if {$path == "NULL"} {
-                continue
-            }
-            set arrival [expr {[$path arrival] * 1e12}]
-            lassign [$inst getLocation] inst_x inst_y
-            set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-            if {$arrival <= $wanted && $arrival >= $wanted - 120.0} {
-                lappend inside [list $distance $output]
-            } elseif {$arrival < $wanted} {
-                lappend earlier [list $distance $output]
+        foreach load [net_loads $net] {
+            set inst [$load getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(SDFH|DFFHQN)} $master]} {
+                lappend pins [get_pins [$inst getName]/CLK]
+            } elseif {[regexp {^(BUF|HB|INV)} $master] || ($through_gates && [string match ICG* $master])} {
+                set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+                if {$output != "NULL"} {
+                    lappend nets $output
+                }
             }
         }
     }
-    foreach candidates [list $inside $earlier] {
-        if {[llength $candidates]} {
-            return [lindex [lsort -integer -index 0 $candidates] 0 1]
-        }
-    }
-    return $root
+    return $pins
 }
 
-# the column buffer's input on the tap, through repeaters where the tap's nearest pin is far
-proc connect_tap {column tap master span} {
-    [$column findITerm A] disconnect
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match "[$column getName]_repeater_*" [$inst getName]]} {
-            set output [[$inst findITerm Y] getNet]
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $output
+# the clock gates below a net, through buffers
+proc gates_behind {net} {
+    set gates {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach load [net_loads $net] {
+            set inst [$load getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                lappend gates $inst
+            } elseif {[regexp {^(BUF|HB|INV)} $master] && [[$inst findITerm Y] getNet] != "NULL"} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
         }
     }
-    lassign [$column getLocation] x y
-    set best ""
-    foreach iterm [$tap getITerms] {
-        lassign [[$iterm getInst] getLocation] pin_x pin_y
-        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-        if {$best == "" || $distance < [lindex $best 0]} {
-            set best [list $distance $pin_x $pin_y]
-        }
-    }
-    lassign $best length from_x from_y
-    set stages [expr {max(0, int(ceil(double($length) / $span)) - 1)}]
-    set head [$column findITerm A]
-    for {set stage $stages} {$stage >= 1} {incr stage -1} {
-        set repeater [clock_buffer $master "[$column getName]_repeater_$stage" \
-            [expr {$from_x + ($x - $from_x) * $stage / ($stages + 1)}] [expr {$from_y + ($y - $from_y) * $stage / ($stages + 1)}]]
-        $head connect [[$repeater findITerm Y] getNet]
-        set head [$repeater findITerm A]
-    }
-    $head connect $tap
-    return $stages
+    return $gates
 }
 
+set retaps 0
 for {set group 0} {$group < 4} {incr group} {
-    set upper [[$block findInst u_partition_[expr {2 * $group}]] findITerm clk]
-    set lower [[$block findInst u_partition_[expr {2 * $group + 1}]] findITerm clk]
-    set column_x [expr {([[$upper getBBox] xMin] + [[$upper getBBox] xMax]) / 2}]
-    set column [clock_buffer $buffer_master clkbuf_column_$group $column_x $spine_middle]
-    $upper connect [[$column findITerm Y] getNet]
-    $lower connect [[$column findITerm Y] getNet]
-    set pins_wanted [expr {$target - $latency_slow}]
-    set wanted [expr {$pins_wanted - 35.0}]
-    for {set attempt 0} {$attempt < 3} {incr attempt} {
-        set tap [expr {[llength $registers($group)] ? [tree_tap $root_net($group) $wanted $column_x $spine_middle] : $root_net($group)}]
-        set repeaters [connect_tap $column $tap $buffer_master $repeater_span]
-        set pins [mean_arrival $partition_pins($group) max]
-        if {$pins <= $pins_wanted + 15.0 || $tap == $root_net($group)} {
-            break
-        }
-        set wanted [expr {$wanted - ($pins - $pins_wanted)}]
+    set quarter [$block findInst clkbuf_quarter_$group]
+    if {$quarter == "NULL"} {
+        continue
     }
-    lassign [delay_to_target [list [$column findITerm A]] $partition_pins($group) $latency_slow $target $delay_master \
-        clkdly_column_$group $column_x $spine_middle] cells arrival
-    utl::info FLW 945 [format "group %d partitions: column buffer on %s with %d repeaters, %d delay cells, pins at %.1f ps at the slow corner" \
-        $group [$tap getName] $repeaters $cells [expr {$arrival - $latency_slow}]]
-}
+    set quarter_net [[$quarter findITerm Y] getNet]
+    set column_net [[[$block findInst clkbuf_column_$group] findITerm Y] getNet]
 
-# The APB root's test input goes back on group 1's root. In the test modes the APB registers then see
-# the root, the mux's test arc and the APB tree, which the functional clock from pclk measures through
-# the mux's other arc. Delay cells bring them to group 1's mean register arrival.
+    # heads: the quarter's own register tree, then each gate
+    set heads {}
+    set regs_net [$block findNet "[$quarter_net getName]_regs"]
+    if {$regs_net != "NULL"} {
+        lappend heads [[[$regs_net getFirstOutput] getInst] findITerm A] [flops_behind $regs_net 0]
+    }
+    set direct [flops_behind $quarter_net 0]
+    if {$regs_net == "NULL" && [llength $direct]} {
+        lappend heads [$quarter findITerm A] $direct
+    }
+    foreach gate [gates_behind $quarter_net] {
+        lappend heads [$gate findITerm CLK] [flops_behind [[$gate findITerm GCLK] getNet] 1]
+    }
+
+    set delayed 0
+    set index 0
+    foreach {head pins} $heads {
+        if {![llength $pins]} {
+            continue
+        }
+        set inst [$head getInst]
+        lassign [$inst getLocation] x y
+        set mean [mean_arrival $pins max]
+        if {$mean > $target + $late && [string match ICG* [[$inst getMaster] getName]]} {
+            set tap [structure_buffer $buffer_master clkbuf_gate_${group}_$index $x $y]
+            [$tap findITerm A] connect $column_net
+            $head disconnect
+            $head connect [[$tap findITerm Y] getNet]
+            estimate_parasitics -placement
+            set head [$tap findITerm A]
+            incr retaps
+            utl::info FLW 957 [format "group %d: %s from %.1f ps onto the column point, now %.1f ps" $group \
+                [$inst getName] $mean [mean_arrival $pins max]]
+            set mean [mean_arrival $pins max]
+        }
+        if {$mean < $target + $early} {
+            lassign [delay_to_target [list $head] $pins 0.0 $target $delay_master clkdly_quarter_${group}_$index $x $y] \
+                cells arrival
+            incr delayed $cells
+        }
+        incr index
+    }
+    set registers($group) [quarter_registers $group]
+    lassign [clock_arrival_summary $registers($group) max] least mean most
+    utl::info FLW 944 [format "group %d quarter: %d heads, %d delay cells, registers %.1f / %.1f / %.1f ps at the slow corner" \
+        $group [expr {[llength $heads] / 2}] $delayed $least $mean $most]
+}
+set registers(1) [quarter_registers 1]
+
+# In the test modes the APB domain takes group 1's clock from column point 1 through the APB root
+# multiplexer's test input. Delay cells bring its registers to the mean of group 1's registers; the
+# functional clock from pclk measures its tree through the multiplexer's other input.
 set apb_mux [$block findInst u_clock_control/u_apb_root_mux/u_mux]
 set apb_input [$apb_mux findITerm A1]
-$apb_input connect [[[$block findInst "u_clock_control/g_group\\\[1\\\].u_group_mux/u_mux"] findITerm Y] getNet]
 set apb_registers [lmap name [apb_domain_flops] {get_pins $name/CLK}]
 set mux_pins u_clock_control/u_apb_root_mux/u_mux
 set apb_offset [expr {[mean_arrival $apb_registers max] - [mean_arrival [get_pins $mux_pins/B1] max]}]
-set group1_core [lmap pin $registers(1) {
-    if {[lsearch -exact $apb_registers $pin] >= 0} continue
-    set pin
-}]
-set target [mean_arrival $group1_core max]
+set target [mean_arrival $registers(1) max]
 lassign [$apb_mux getLocation] apb_x apb_y
 lassign [delay_to_target [list $apb_input] [get_pins $mux_pins/A1] $apb_offset $target $delay_master \
     clkdly_apb $apb_x $apb_y] cells arrival
 utl::info FLW 946 [format "APB domain in the test modes: %d delay cells, registers at about %.1f ps against %.1f ps" \
     $cells $arrival $target]
-
-# arrivals by group, with the partitions' own insertion delay added to their pins
-for {set group 0} {$group < 4} {incr group} {
-    foreach {side corner latency} [list max slow $latency_slow min fast $latency_fast] {
-        set summary [clock_arrival_summary $partition_pins($group) $side]
-        set line [format "group %d %s: partition pins %.1f ps (registers inside about %.1f)" $group $corner \
-            [lindex $summary 1] [expr {[lindex $summary 1] + $latency}]]
-        if {[llength $registers($group)]} {
-            lassign [clock_arrival_summary $registers($group) $side] least mean most
-            append line [format ", registers %.1f to %.1f, mean %.1f ps" $least $most $mean]
-        }
-        utl::info FLW 949 $line
-    }
-}
+report_clock_structure $::env(REPORTS_DIR)/4_clock_structure_before_repair.rpt
 
 # The functional case analysis holds the scan enable constant, so repair_design has left its net, which
 # reaches every scan flop, without buffers. It is repaired with the case analysis lifted.
@@ -306,9 +246,4 @@ report_cells $reports/4_cells.rpt
 report_slack $reports/4_slack.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/4_setup_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/4_hold_paths.rpt
-
-foreach inst [$block getInsts] {
-    if {[string match u_clock_control/* [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
+report_clock_structure $reports/4_clock_structure.rpt

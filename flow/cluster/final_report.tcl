@@ -48,6 +48,8 @@ foreach {side corner inside_min inside_max} [list max slow $inside_slow_min $ins
 }
 close $out
 puts [exec cat $reports/6_clock_groups.rpt]
+source $::env(CLUSTER_FLOW)/clock_structure.tcl
+report_clock_structure $reports/6_clock_structure.rpt
 
 set markers [llength [regexp -all -inline -line {^\s*violation type} [exec cat $reports/5_route_drc.rpt]]]
 utl::info FLW 960 "detailed route: $markers markers"

@@ -23,6 +23,9 @@ check_placement -verbose
 # figures at global route
 estimate_parasitics -global_routing
 report_clock_arrivals $reports/5_clock.rpt
+if {[info exists ::env(ROUTE_REPORT_TCL)]} {
+  source $::env(ROUTE_REPORT_TCL)
+}
 report_hold_buffers $reports/5_hold.rpt
 report_cells $reports/5_cells.rpt
 report_slack $reports/5_slack.rpt

@@ -126,6 +126,8 @@ foreach line {1 3} {
         set name [get_full_name $cell]
         if {[regexp "^u_clock_control/u_delay_$line/g_stage\\\\?\\\[(\\d+)\\\\?\\\]" $name -> index]} {
             lappend stages [list $index $name]
+        } elseif {[regexp "^u_clock_control/u_delay_$line/extension_(\\d+)$" $name -> index]} {
+            lappend stages [list [expr {1000 + $index}] $name]
         }
     }
     if {![llength $stages]} {

@@ -10,17 +10,19 @@ create_clock -name scan_clk -period 4000 [get_ports scan_clk]
 
 # Group 0 takes the rising edge of scan_clk, group 1 the rising edge through the delay line, group 2
 # the falling edge and group 3 the falling edge through the delay line. Each group's root is the
-# output of its mux in the clock control, and the clocks are propagated to it from scan_clk.
-create_generated_clock -name scan_clk_group0 -source [get_ports scan_clk] -divide_by 1 \
+# output of its mux in the clock control, and the clocks are propagated to it from scan_clk. They are
+# combinational, because the timer otherwise also traces each root's source latency through the shift
+# gate's enable latch and its delay, which is no clock path and made the late latency 230 ps too long.
+create_generated_clock -name scan_clk_group0 -source [get_ports scan_clk] -combinational \
     [get_pins {u_clock_control/g_group\[0\].u_group_mux/u_mux/Y}]
 # group 1, see above
-create_generated_clock -name scan_clk_group1 -source [get_ports scan_clk] -divide_by 1 \
+create_generated_clock -name scan_clk_group1 -source [get_ports scan_clk] -combinational \
     [get_pins {u_clock_control/g_group\[1\].u_group_mux/u_mux/Y}]
 # group 2, see above
-create_generated_clock -name scan_clk_group2 -source [get_ports scan_clk] -divide_by 1 -invert \
+create_generated_clock -name scan_clk_group2 -source [get_ports scan_clk] -combinational -invert \
     [get_pins {u_clock_control/g_group\[2\].u_group_mux/u_mux/Y}]
 # group 3, see above
-create_generated_clock -name scan_clk_group3 -source [get_ports scan_clk] -divide_by 1 -invert \
+create_generated_clock -name scan_clk_group3 -source [get_ports scan_clk] -combinational -invert \
     [get_pins {u_clock_control/g_group\[3\].u_group_mux/u_mux/Y}]
 set_clock_uncertainty -setup 120 [get_clocks scan_clk*]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk*]

@@ -28,6 +28,51 @@ foreach name $functional_path {
     swap_to_slvt [clock_inst $name]
 }
 
+# The delay lines of groups 1 and 3 must be long enough at FF, early, and short enough at SS, late.
+# With 15 RVT stages they are 531 ps early at FF and 1,286 ps late at SS, a ratio of 2.42 that leaves
+# no stage count for the groups' own spreads. SLVT stages scale less between the corners, so the 15
+# stages become SLVT and the line is extended by further SLVT stages, all in the shift path alone.
+set line_master [[ord::get_db] findMaster $::env(CLUSTER_DELAY_LINE_CELL)]
+foreach line {1 3} {
+    set stages {}
+    foreach inst [$block getInsts] {
+        if {[regexp "^u_clock_control/u_delay_$line/g_stage\\\\\\\[(\\d+)\\\\\\\]" [$inst getName] -> index]} {
+            lappend stages [list $index $inst]
+        }
+    }
+    if {[llength $stages] == 0} {
+        utl::error FLW 958 "clock structure: no stages in delay line $line"
+    }
+    foreach stage [lsort -integer -index 0 $stages] {
+        set inst [lindex $stage 1]
+        $inst setDoNotTouch 0
+        $inst swapMaster $line_master
+        $inst setDoNotTouch 1
+    }
+    set last [lindex [lsort -integer -index 0 $stages] end 1]
+    set line_out [[$last findITerm Y] getNet]
+    set loads [net_loads $line_out]
+    lassign [$last getLocation] x y
+    set tail $line_out
+    for {set stage 0} {$stage < $::env(CLUSTER_DELAY_LINE_EXTENSION)} {incr stage} {
+        set inst [odb::dbInst_create $block $line_master u_clock_control/u_delay_$line/extension_$stage]
+        move_cell $inst $x $y
+        set net [odb::dbNet_create $block u_clock_control/u_delay_$line/extension_${stage}_out]
+        [$inst findITerm A] connect $tail
+        [$inst findITerm Y] connect $net
+        foreach supply {VDD VSS} {
+            [$inst findITerm $supply] connect [$block findNet $supply]
+        }
+        $inst setDoNotTouch 1
+        set tail $net
+    }
+    foreach load $loads {
+        $load disconnect
+        $load connect $tail
+    }
+    utl::info FLW 959 "delay line $line: [llength $stages] stages in SLVT and $::env(CLUSTER_DELAY_LINE_EXTENSION) more"
+}
+
 # root cells together at the centre of the spine, groups 0 and 1 on its west side and 2 and 3 on its
 # east side, each pair in two lanes
 set row [ord::microns_to_dbu 0.27]

@@ -3,6 +3,8 @@ export TMPDIR := /tmp
 
 PYTHON ?= python3
 JOBS ?= 8
+# for example --record, which writes each sign-off run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: all ci ci-function ci-flow bench cases model clean signoff signoff-runs
 
@@ -47,17 +49,51 @@ ci: ci-function ci-flow
 signoff:
 	$(MAKE) partition-final
 	$(MAKE) partition-views
+	$(MAKE) cluster-place
+	$(MAKE) cluster-cts
+	$(MAKE) cluster-grt
+	$(MAKE) cluster-route
 	$(MAKE) cluster-final
+	$(MAKE) views
 	$(MAKE) signoff-runs
 
 signoff-runs:
 	status=0; \
 	for config in tfp_partition tfp_partition_shift tfp_cluster tfp_cluster_shift; do \
-	  signoff run signoff/$$config.toml -j $(JOBS) > build/signoff_$$config.log 2>&1 || status=1; \
+	  signoff run signoff/$$config.toml -j $(JOBS) $(SIGNOFF_FLAGS) > build/signoff_$$config.log 2>&1 || status=1; \
 	  tail -n 3 build/signoff_$$config.log; \
 	done; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
+
+# Hand-off views of each level from its routed database: the GDS as built, then parasitics, abstract and
+# netlist in one session, each mode's SDC in a session with every corner, and each mode's timing model in a
+# session of its own for each corner.
+.PHONY: views views-partition views-cluster
+VIEWS_MODES = func shift capture
+VIEWS_CORNERS = slow typ fast
+VIEWS_CONFIG_partition = $(PARTITION_CONFIG)
+VIEWS_CONFIG_cluster = $(CLUSTER_CONFIG)
+views_run = $(call orfs,$(1),$(VIEWS_CONFIG_$(1)),run RUN_SCRIPT=scripts/handoff_$(2).tcl VIEW_DIR=build/views/$(1) $(3))
+
+views:
+	$(MAKE) views-partition
+	$(MAKE) views-cluster
+
+views-partition views-cluster: views-%: build/%/results/6_final.odb build/%/results/6_final.gds
+	rm -rf build/views/$*
+	mkdir -p build/views/$*
+	cp build/$*/results/6_final.gds build/views/$*/tfp_$*.gds
+	$(call views_run,$*,layout,RUN_LOG_NAME_STEM=8_views_layout CORNERS=typ)
+	for mode in $(VIEWS_MODES); do \
+	  $(call views_run,$*,sdc,RUN_LOG_NAME_STEM=8_views_$${mode} VIEW_MODE=$$mode VIEW_SDC=constraints/$*/$$mode.sdc \
+	    CORNERS='$(VIEWS_CORNERS)') || exit 1; \
+	  for corner in $(VIEWS_CORNERS); do \
+	    $(call views_run,$*,liberty,RUN_LOG_NAME_STEM=8_views_$${mode}_$$corner VIEW_MODE=$$mode \
+	      VIEW_SDC=constraints/$*/$$mode.sdc CORNERS=$$corner) || exit 1; \
+	  done; \
+	done
+	scripts/check_views.sh build/views/$* tfp_$*
 
 clean:
 	rm -rf build/*

@@ -14,23 +14,40 @@ repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 12 26 62
 
    * - View
+     - File
      - Contents
    * - GDS
-     - the routed block with the eight partitions merged in, the SRAM macros as empty outlines
+     - ``tfp_cluster.gds``
+     - the routed block as the flow streams it, with the eight partitions merged in and the SRAM macros as empty
+       outlines
    * - LEF
-     - the abstract, with signal pins on the west, east and south edges, routing obstructions on M1 to M7, and the
-       VDD and VSS straps on M9 as supply pins
+     - ``tfp_cluster.lef``
+     - the abstract, with the signal pins on the west, east and south edges, every routing layer that the block
+       uses obstructed over its outline, and the VDD and VSS straps as supply pins
    * - Liberty
-     - the block's timing model at SS and at FF in ``func``, from the routed database with extracted parasitics
+     - ``tfp_cluster_func_SS.lib`` and the like, one for each mode at SS, TT and FF
+     - the block's timing model, from the routed database with extracted parasitics. Each mode's model has that
+       mode's clocks and case analysis. The ports' driving cells are left out, because the chip's timing adds its
+       own drivers.
    * - netlist
-     - the final Verilog netlist after scan insertion, with the partition as its own module
+     - ``tfp_cluster.v``
+     - the final Verilog netlist after scan insertion, without fill, tap and decap cells, with the partition as its
+       own module
    * - SPEF
-     - parasitics of the top and of the partition, one file each for the maximum and the minimum RC corner
+     - ``tfp_cluster.spef``
+     - parasitics of the routed nets from the kit's RC rules, which have a single corner, so the one file serves
+       every Liberty corner
    * - SDC
-     - one set for each mode, ``func``, ``shift`` and ``capture``, with the port budgets below
+     - ``tfp_cluster_func.sdc``, ``tfp_cluster_shift.sdc``, ``tfp_cluster_capture.sdc``
+     - each mode's constraints as sign-off reads them, written out by the timer in ps and fF with nothing left to
+       source. Each port budget counts from the clock pin of the register nearest the mean clock arrival at all
+       three corners.
+   * - partition
+     - ``tfp_partition.gds`` and the rest
+     - the same views of ``tfp_partition``, named after it
 
 The kit's SRAM macros come as LEF abstracts without layout and with one typical Liberty view. Timing and power
 figures that rest on them are estimates, and the block's power for IR analysis uses the macro figures of

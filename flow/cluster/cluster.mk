@@ -29,7 +29,7 @@ CLUSTER_CTS_ODB := $(CLUSTER_RESULTS)/4_cts.odb
 CLUSTER_FINAL_ODB := $(CLUSTER_RESULTS)/6_final.odb
 
 .PHONY: cluster-views cluster-die cluster-synth cluster-floorplan cluster-place cluster-ir-early cluster-stagger
-.PHONY: cluster-cts cluster-grt cluster-route cluster-final
+.PHONY: cluster-cts cluster-grt cluster-route-probe cluster-route cluster-final
 
 # partition views
 cluster-views: $(CLUSTER_VIEWS)/tfp_partition.lef
@@ -74,7 +74,16 @@ cluster-grt:
 
 cluster-route:
 	rm -f $(CLUSTER_RESULTS)/5_[2-9]_* $(CLUSTER_RESULTS)/5_route* $(CLUSTER_RESULTS)/6_*
-	$(call orfs,cluster,$(CLUSTER_CONFIG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=8)
+	$(call orfs,cluster,$(CLUSTER_CONFIG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=12)
+
+# The router's first pass on the global-route database, with its markers by rule, layer and place. It
+# judges a routing set-up in a fraction of a full detailed route.
+CLUSTER_PROBE_ITERATIONS ?= 1
+cluster-route-probe:
+	mkdir -p $(CLUSTER_BUILD)/probe
+	PROBE_ODB=$(CLUSTER_RESULTS)/5_1_grt.odb PROBE_DIR=$(CLUSTER_BUILD)/probe PROBE_ITERATIONS=$(CLUSTER_PROBE_ITERATIONS) \
+	  openroad -no_init -no_splash -threads 8 -exit scripts/route_probe.tcl | tee $(CLUSTER_BUILD)/probe/probe.log; \
+	  exit $${PIPESTATUS[0]}
 
 # fill, final timing, the GDS and the routed picture
 cluster-final:
@@ -92,8 +101,8 @@ cluster-ir-early:
 # with its own. Each partition adds its internal insertion delay, as min and max over its registers.
 CLUSTER_STAGGER_ODB ?= $(CLUSTER_CTS_ODB)
 CLUSTER_STAGGER_SPEF ?=
-CLUSTER_STAGGER_LATENCY_slow ?= 119 190
-CLUSTER_STAGGER_LATENCY_fast ?= 68 121
+CLUSTER_STAGGER_LATENCY_slow ?= 100 190
+CLUSTER_STAGGER_LATENCY_fast ?= 67 117
 cluster-stagger:
 	mkdir -p $(CLUSTER_REPORTS)
 	for corner in slow fast; do \

@@ -68,6 +68,7 @@ export HOLD_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
 # routing
 export SLEW_MARGIN = 20
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_ROOT)/flow/common/route.tcl
 export ROUTE_REPORT_TCL = $(CLUSTER_FLOW)/route_report.tcl
 export ROUTE_SETUP_LIMIT_PS = -25

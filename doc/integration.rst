@@ -1,7 +1,7 @@
 Chaiya-TFP integration notes
 ============================
 
-Chaiya-TFP is delivered as one hard block, ``tfp_cluster``, about 664 by 332 um in ASAP7. It contains eight copies
+Chaiya-TFP is delivered as one hard block, ``tfp_cluster``, 673.328 by 336.664 um in ASAP7. It contains eight copies
 of the hardened partition ``tfp_partition`` and the shared top logic, routes signals up to M7, and takes its supplies
 on M9 straps under the chip's bumps. Its ports and registers are specified in "Chaiya-TFP interface" and its design
 in "Chaiya-TFP specification". These notes give what the chip integrator needs beyond them.
@@ -49,9 +49,88 @@ repository.
      - ``tfp_partition.gds`` and the rest
      - the same views of ``tfp_partition``, named after it
 
-The kit's SRAM macros come as LEF abstracts without layout and with one typical Liberty view. Timing and power
-figures that rest on them are estimates, and the block's power for IR analysis uses the macro figures of
-"Chaiya-TFP specification", section Power grid and IR drop.
+Pins
+----
+
+Every signal pin is on the west, east or south edge, and the north edge has none. The flow places each group of
+pins within a region of its edge, and the descriptor, time-base, verdict and APB pins in bit order. The hand-off LEF
+(``tfp_cluster.lef``, written by ``make views``) gives every pin's exact shape and layer. The positions below are
+pin centres measured from the die's south-west corner on the placed top, which has 702 signal pins: 268 on M4, 274
+on M3 and 160 on M5. The west and east pins lie at the height of the spine, between the two rows of partitions.
+
+.. list-table:: West edge, 226 pins
+   :header-rows: 1
+   :widths: 44 10 10 36
+
+   * - Ports
+     - Pins
+     - Layer
+     - Position
+   * - ``desc_valid``, ``desc_ready``
+     - 2
+     - M4
+     - y = 157.644 and 157.740 um
+   * - ``desc_data[0]`` to ``desc_data[159]``
+     - 160
+     - M4
+     - y = 157.836 to 173.100 um, one every 0.096 um
+   * - ``time_base[0]`` to ``time_base[63]``
+     - 64
+     - M4
+     - y = 173.196 to 179.244 um
+
+.. list-table:: East edge, 42 pins
+   :header-rows: 1
+   :widths: 44 10 10 36
+
+   * - Ports
+     - Pins
+     - Layer
+     - Position
+   * - ``verdict_valid``, ``verdict_ready``
+     - 2
+     - M4
+     - y = 165.420 and 165.516 um
+   * - ``verdict_data[0]`` to ``verdict_data[39]``
+     - 40
+     - M4
+     - y = 165.612 to 169.356 um
+
+The south edge's pins lie in the three vertical channels between the partition columns, each within a region that
+keeps 1 um from the partitions on either side.
+
+.. list-table:: South edge, 434 pins
+   :header-rows: 1
+   :widths: 44 10 10 36
+
+   * - Ports
+     - Pins
+     - Layer
+     - Position
+   * - ``scan_in`` and ``scan_out`` bits 75 to 0 and 162 to 152, stagger groups 0 and 1
+     - 174
+     - 98 on M3, 76 on M5
+     - channel between columns 0 and 1, region x = 165.332 to 175.332 um
+   * - ``clk``
+     - 1
+     - M5
+     - centre channel, x = 336.664 um, the centre of the edge
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``pready``, ``pslverr``, ``prdata``, in this
+       order from the west
+     - 87
+     - M3
+     - centre channel, x = 331.713 to 337.905 um
+   * - ``pclk``, ``presetn``, ``rst_n``, ``scan_clk``, ``scan_enable``, ``test_mode``
+     - 6
+     - M3
+     - centre channel, region x = 331.664 to 341.664 um
+   * - ``scan_in`` and ``scan_out`` bits 151 to 76 and 169 to 163, stagger groups 2 and 3
+     - 166
+     - 83 on M3, 83 on M5
+     - channel between columns 2 and 3, region x = 497.996 to 507.996 um
+
+The pin placer chooses M3 or M5 for each scan pin and orders the scan and control pins within their regions, so
+their exact places are read from the LEF. The regions follow the partition outline and move with it.
 
 Clocks
 ------
@@ -94,10 +173,34 @@ asserted at any time and released without regard to the clock. A clock must run 
 4. An APB access to a core address during the clear waits with ``pready`` low and then completes normally, so
    software may also start at once and poll ``STATUS.ready``.
 
-A core reset alone clears every frame in flight and the whole stream configuration, so software must configure the
-block again afterwards. While ``rst_n`` is low, APB accesses to core addresses complete with ``pslverr`` and ``ID``
-still answers. An APB reset alone abandons the pending access and leaves traffic and configuration alone. A write cut
-by either reset can take effect or not, so software repeats it.
+Either reset can also be asserted alone while the other domain keeps running. The ports then behave as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Ports
+     - Core reset alone (``rst_n``)
+     - APB reset alone (``presetn``)
+   * - ``desc_ready``
+     - low while ``rst_n`` is low and during the memory clear after it, then high
+     - unchanged
+   * - ``desc_valid``, ``desc_data``
+     - no descriptor is taken while ``desc_ready`` is low, so the parser keeps offering its descriptor
+     - unchanged
+   * - ``verdict_valid``, ``verdict_data``
+     - ``verdict_valid`` low while ``rst_n`` is low. Every frame in flight is cleared and gets no verdict, so the
+       first verdict afterwards belongs to the first descriptor taken after the release.
+     - unchanged
+   * - ``pready``, ``pslverr``, ``prdata``
+     - While ``rst_n`` is low an access to a core address completes with ``pslverr`` = 1 and reads 0, and ``ID``
+       answers normally. During the memory clear accesses wait as in step 4.
+     - the pending access is abandoned. The first access after the release completes with its own data.
+   * - stream table and core registers
+     - cleared, so software configures the block again
+     - kept
+
+A write cut by either reset can take effect or not, so software repeats it.
 
 Port timing
 -----------
@@ -167,8 +270,11 @@ The modes and their values of ``test_mode`` and ``scan_enable`` are those of "Ch
 modes. In ``capture`` every register takes the rising edge of ``scan_clk``.
 
 Every register is a scan flop except the six flops of the three reset synchronizers, which are bypassed in the test
-modes. Chains hold at most 600 flops and are within 5% of each other, and the list of chains with their group comes
-with the netlist. In ``shift`` the groups take the shift edge at these times.
+modes. Chains hold at most 600 flops and are within 5% of each other. Every chain, with its ``scan_in`` and
+``scan_out`` bit, its group, its length and the clock domain it starts in, is listed in "Chaiya-TFP scan chains",
+which ``scripts/scan_chain_table.tcl`` generates from the top's and the partition's databases.
+No chain crosses between groups. One chain of group 1 starts in the APB domain and continues into the core domain.
+In ``shift`` the groups take the shift edge at these times.
 
 .. list-table::
    :header-rows: 1
@@ -183,24 +289,25 @@ with the netlist. In ``shift`` the groups take the shift edge at these times.
      - rising edge of ``scan_clk``
    * - 1
      - ``u_partition_2``, ``u_partition_3``
-     - dispatch, management
+     - dispatch, management, core reset synchronizer, APB domain
      - rising edge delayed by d
    * - 2
      - ``u_partition_4``, ``u_partition_5``
-     - APB domain
+     - none
      - falling edge
    * - 3
      - ``u_partition_6``, ``u_partition_7``
      - reorder buffer
      - falling edge delayed by d
 
-d is the delay of 15 ``HB4xp67_ASAP7_75t_R`` cells, about 0.63 ns at FF and 1.28 ns at SS, and the
-shift timing report gives it at each corner. The tester drives and strobes the scan ports of each chain against its
-own group's edge.
+d is the delay of the shift delay line, which the flow builds from 24 ``HB4xp67_ASAP7_75t_SL`` stages. "Chaiya-TFP
+specification", section Shift stagger, derives it, and the shift timing report gives it at each corner. The tester
+drives and strobes the scan ports of each chain against its own group's edge.
 
 The tester must follow these rules.
 
-* ``scan_clk`` runs at 50% duty, because the stagger of groups 2 and 3 is taken from its falling edge.
+* ``scan_clk`` runs at 250 MHz (4 ns) with 50% duty. The duty matters because the stagger of groups 2 and 3 is
+  taken from the falling edge.
 * ``scan_enable`` changes only after ``scan_clk`` has been low for a full period, and ``scan_clk`` stays low until
   ``scan_enable`` has settled. A change of ``scan_enable`` then clocks no register.
 * ``test_mode`` changes only while both ``scan_clk`` and ``clk`` are stopped low.
@@ -260,3 +367,26 @@ any of its fields can pass 65,536 frames, which is every 1.76 ms for a stream of
 add the difference modulo 2^16 to its own wider counters. ``DESCRIPTOR_COUNT``, ``VERDICT_COUNT`` and
 ``UNKNOWN_COUNT`` are 32-bit and wrap after at least 4.7 s at one descriptor a cycle. The two halves of a 64-bit
 stream word are read by two accesses and can come from different frames, but a counter field never straddles them.
+
+Estimates and unchecked items
+-----------------------------
+
+The kit's SRAM macros (``fakeram7_64x256``, ``fakeram_256x128`` and ``fakeregfile_128x64``) come as LEF abstracts
+without layout and with one typical Liberty view. Every figure that rests on them is an estimate.
+
+* Timing. The SS and FF analyses read the typical view, with the macros' own delays derated by 10% (0.90 early and
+  1.10 late) in the partition's SDC at every corner. The derate covers the macros' delays only, so their setup and
+  hold requirements are those of the typical view. The block's Liberty views carry these estimates.
+* Power. The IR analysis gives every macro the fixed power of "Chaiya-TFP specification", section Power grid and
+  IR drop, in ``func`` and in ``shift``, in place of the views' own figures, so the block's IR results rest on those
+  figures.
+* Layout. The GDS holds the macros as empty outlines, so the block's DRC and LVS cannot see inside them. The chip's
+  memory layouts replace them and must match the abstracts' pins and obstructions.
+
+These are not checked by the flow.
+
+* The memory arrays in test. While ``test_mode`` is 1 the macros' chip and write enables are held low, so scan covers
+  the logic around the arrays but not the arrays. The block has no memory self-test, and the arrays are reached
+  only through the stream words over APB.
+* Dynamic supply noise. The IR budget is static. The peak current of the shift edges is held only through the
+  stagger's gaps and group sizes, and is not analysed.

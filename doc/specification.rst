@@ -515,10 +515,37 @@ and take the clock of group 1 in the test modes. In ``func`` and ``capture`` the
 are balanced to each other.
 
 Core clock insertion delay is at most 595 ps with a skew of at most 100 ps over every core register, macros included,
-to balance with the parser and the traffic manager. The partition's own tree takes about 200 ps of the insertion,
-which leaves about 395 ps from the pin through the test multiplexer and the group buffers to the partition pins. The
-macros are clocked 40 to 50 ps ahead of the register leaves, so that the read paths give the macro inputs their
-50 ps of hold with few buffers. The register leaves are balanced within the remaining 50 ps.
+to balance with the parser and the traffic manager. The partition's own tree takes 116 to 190 ps of the insertion at
+SS, its macros 40 to 50 ps ahead of its registers, so that the read paths give the macro inputs their 50 ps of hold
+with few buffers.
+
+Clock distribution at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Above the quarter trees the top's clock is built by script (``flow/cluster/cts.tcl``), not by the tree builder.
+
+* Trunk. ``clk`` enters at the centre of the south edge and runs up the middle channel through two ``BUFx12f``
+  buffers at a third and two thirds of the way to the clock control at the centre of the spine.
+* Roots. The test multiplexer, the capture gates and the group multiplexers stand together at the centre. Each group
+  multiplexer drives one ``BUFx12f`` root buffer. Every cell on the functional path from ``clk`` to the column points
+  is SLVT. The RTL instantiates these cells in RVT, and the flow swaps them.
+* Branches. Each group's branch runs along the spine's centre line from the root to its half node, midway between
+  columns 0 and 1 or between columns 2 and 3, and on to its column point, the centre of its column. Every branch is
+  246.5 um long and carries three ``BUFx12f`` stages at equal fractions of its length, the last of them at the column
+  point. No branch holds a delay cell. Clock nets are routed on M5 and above, so every branch runs on M6.
+* Column points. The column buffer drives both partitions' ``clk`` pins, which lie at the centre of their port edges
+  55.5 um above and below it, and the head of its quarter tree. The tree builder builds only the quarter trees and
+  the APB domain's tree.
+* Quarters. Each set of registers behind one head, the quarter tree's own registers or one clock gate, is brought
+  into the partitions' window, the mean partition pin arrival plus 153 ps at SS. An early set gets delay cells
+  in front of its head. A late clock gate (the ingress frame register and the hashed key, each about 57 ps late)
+  takes its clock from the column point through a buffer of its own.
+* APB domain. In the test modes its registers take group 1's clock from column point 1 through the APB root
+  multiplexer, so that in ``shift`` they arrive with the rest of group 1.
+
+The flow reports the arrival at each level of this structure after the tree, at global route and on the routed top
+(``4_clock_structure.rpt``, ``5_clock_structure.rpt``, ``6_clock_structure.rpt``). The flat timing script measures
+insertion and skew over every core register and macro of both levels on the routed netlists at SS and FF.
 
 Shift stagger
 ~~~~~~~~~~~~~
@@ -532,11 +559,13 @@ the next group-0 edge). With s the arrival spread inside a group, every gap hold
 * d - s is at least 0.5 ns at FF, where the delay line is fastest, and
 * 2.0 - d - s is at least 0.5 ns at SS, where it is slowest.
 
-The delay line is 15 ``HB4xp67_ASAP7_75t_R`` cells. Placed, 13 of them measured 543 ps at FF and 1,112 ps at SS
-with the late derate, so 15 give about 0.63 ns at FF and 1.28 ns at SS. That leaves 0.63 - 0.5 = 130 ps of spread
-inside a group at FF and 2.0 - 1.28 - 0.5 = 220 ps at SS, where the spread is about twice that at FF. The gates in front of the
-groups count as spread. The stagger script measures the gaps at FF and at SS with OCV, the group-3 to group-0 gap
-included.
+The RTL's delay line is 15 ``HB4xp67_ASAP7_75t_R`` cells. Placed, those measured 531 ps early at FF and 1,286 ps
+late at SS, a ratio of 2.42 between the two bounds that leaves no stage count for the groups' own spreads: 15 stages
+left the FF gaps at 453 ps, and 16 would have left the gap from group 3 to group 0 at 464 ps at SS. SLVT stages scale
+less between the corners, so the flow swaps the 15 stages to ``HB4xp67_ASAP7_75t_SL`` and extends each line by nine
+more, all in the shift path alone. The 24 stages measure 640 ps early at FF and 1,261 ps late at SS. Groups 2 and 3
+also pass the NOR gate that forms the inverse, which counts against the SS bound. The stagger script measures each
+line's own delay and the gaps at FF and at SS with OCV, the group-3 to group-0 gap included.
 
 Each group root is a multiplexer between a capture clock and a shift clock, selected by ``test_mode`` and
 ``scan_enable`` together. Each of the eight clocks is gated by a latch that is transparent while its clock is low and
@@ -554,6 +583,11 @@ register is clocked by a change of ``scan_enable``.
 
 In ``shift`` the SDC creates ``scan_clk_group0`` to ``scan_clk_group3`` at the group roots, and each group's scan
 ports are timed against its own clock. No scan chain crosses between groups, so the stagger needs no lockup latch.
+The group clocks are combinational, so their source latency follows the clock path alone and not the gate's enable
+latch. ``rst_n`` and ``presetn`` are timed against ``scan_clk_group1`` at its mean register arrival, because every
+asynchronous reset pin that they reach is clocked by group 1 in that mode. Each shift gate's latch and AND gate share
+one clock net, and hold repair does not run in ``shift``, so two ``HB4xp67_ASAP7_75t_R`` cells placed by the
+clock-structure script between each latch and its AND gate hold the 50 ps clock-gating hold at FF.
 Functional paths between groups are unused in ``shift``, because ``scan_enable`` selects the scan input. The ASAP7
 scan flop and clock gate keep an unconditional setup and hold check on D and ENA beside the conditional ones, so the
 shift SDC disables those data checks, with its reason, and keeps the SI checks timed. Hold repair runs only in
@@ -599,15 +633,16 @@ most 600 flops and are within 5% of each other in length, across both levels. No
 groups, and no chain ends on the first stage of a synchronizer.
 
 The chain length follows from the smallest group. With eight partition chains of 488 flops the top's own flops could
-not be cut into chains within 5% of them, because the APB domain alone (93 scan flops) formed group 2. The APB domain
-therefore shifts with group 1, which places the top's scan flops in groups of about 1,479, 826, 0 and 1,426. These
+not be cut into chains within 5% of them, because the APB domain alone (91 scan flops) formed group 2. The APB domain
+therefore shifts with group 1, which places the top's 3,730 scan flops in groups of 1,478, 824, 0 and 1,428. These
 make 7, 4, 0 and 7 chains of 204 to 212 flops, and the partition's 3,903 scan flops make 19 chains of 205 and 206.
 The partition's ports are ``scan_in[18:0]``, and the cluster's ``scan_in[169:0]`` give partition p the bits 19p + 18
 to 19p and the top's own 18 chains the bits 169 to 152. The flow derives the chain count of each group from its flop
 count and fails when a chain leaves these limits.
 
-The groups hold these registers. The flop counts are 3,903 a partition from its synthesis with 12 contexts and
-3,737 in the top's own logic from its unit-level synthesis, 34,961 in all, so the shares are estimates.
+The groups hold these registers. The counts are those of the placed top and the routed partition, 3,903 scan flops
+a partition and 3,730 in the top's own logic, 34,954 in all. The six flops of the reset synchronizers are no scan
+flops.
 
 .. list-table::
    :header-rows: 1
@@ -615,17 +650,17 @@ The groups hold these registers. The flop counts are 3,903 a partition from its 
    * - Group
      - Partitions
      - Top units
-     - Top flops
+     - Top scan flops
      - Share of flops
    * - 0
      - ``u_partition_0``, ``u_partition_1``
      - ingress, hash and overflow table
-     - 1,479
+     - 1,478
      - 26.6%
    * - 1
      - ``u_partition_2``, ``u_partition_3``
      - dispatch, management, core reset synchronizer, APB domain
-     - 832
+     - 824
      - 24.7%
    * - 2
      - ``u_partition_4``, ``u_partition_5``
@@ -635,7 +670,7 @@ The groups hold these registers. The flop counts are 3,903 a partition from its 
    * - 3
      - ``u_partition_6``, ``u_partition_7``
      - reorder buffer
-     - 1,426
+     - 1,428
      - 26.4%
 
 Every group is under the limit of 30%. The scan shift simulation on the final netlist is to run load, capture and
@@ -716,9 +751,10 @@ and the south pins' wires.
    * - east
      - ``verdict_valid``, ``verdict_data``, ``verdict_ready``, within the spine's height
    * - south, centre channel
-     - ``clk`` at the centre, ``rst_n``, the APB signals with ``pclk`` and ``presetn``
-   * - south, outer channels
-     - ``scan_clk``, ``test_mode``, ``scan_enable``, ``scan_in`` and ``scan_out``
+     - ``clk`` at the centre, ``rst_n``, ``scan_clk``, ``test_mode``, ``scan_enable``, the APB signals with ``pclk``
+       and ``presetn``
+   * - south, channels between columns 0 and 1 and between columns 2 and 3
+     - ``scan_in`` and ``scan_out`` of groups 0 and 1 (west) and of groups 2 and 3 (east)
 
 The top routes signals on M2 to M7. M8 and M9 carry only power. The outline becomes a goal on ``die_area_um2`` at RTL
 freeze.

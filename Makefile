@@ -53,6 +53,7 @@ signoff:
 	$(MAKE) cluster-cts
 	$(MAKE) cluster-grt
 	$(MAKE) cluster-route
+	$(MAKE) cluster-eco
 	$(MAKE) cluster-final
 	$(MAKE) views
 	$(MAKE) signoff-runs

@@ -157,6 +157,60 @@ marked planned has not been built or run yet. The sections named are those of "C
        model.
      - Murphi recovery model configuration ``recovery_individual_fixed`` (passes). Bench case in the recovery run.
 
+Top clock distribution
+----------------------
+
+The first routed attempt at the top (C2) missed insertion, skew and the FF stagger gaps, so its clock distribution was
+redesigned as a trunk, SLVT roots and four matched branches to the column points (section Clock distribution at the
+top). A review of that revision worked cases through it with the measured partition and first-tree figures. T1 to T4
+are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 31 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - In ``func`` the clock passes the test multiplexer (``AO22x2`` RVT, 49 ps at SS), the capture AND, the group
+       multiplexer and the root buffer, about 150 ps against the 50 ps budgeted. With the partition's 219.5 ps,
+       insertion would be about 618 ps against 595.
+     - high
+     - Every cell on the functional path from ``clk`` to the column points is SLVT, and the flow reports the
+       arrival at each root, branch stage, column point and partition pin.
+     - C3: the group multiplexers' outputs at 169.1 to 169.8 ps at SS at global route
+       (``5_clock_structure.rpt``). Flat timing on both levels' routed netlists: insertion 485.7 ps and skew
+       89.2 ps at SS, 316.0 and 55.5 ps at FF.
+   * - T2
+     - Seventeen delay stages, counted from the difference of two groups' first arrivals, give 1,454 ps late at SS,
+       and with the NOR gate and a 100 ps spread the gaps 3 to 0 and 1 to 2 fall to 0.42 and 0.47 ns.
+     - high
+     - The count comes from the line's own delay, early at FF and late at SS. Measured, 15 RVT stages gave 531 ps
+       early at FF (35.4 ps a stage, not the 42 ps planned) and 1,286 ps late at SS, whose ratio leaves no count,
+       so the line is 24 SLVT stages: 640 ps early at FF, 1,261 ps late at SS.
+     - C3: the stagger script reports the line's delay beside the gaps. On the routed top with its SPEF the
+       gaps are 533.5 ps at SS and 574.0 ps at FF at least.
+   * - T3
+     - The shift SDC timed ``rst_n`` and ``presetn`` against the ideal ``scan_clk`` edge, while group 1's clock
+       reaches the reset synchronizers about 0.95 ns later at FF. Removal slack is about -0.9 ns.
+     - medium
+     - In ``shift`` the reset ports are timed against ``scan_clk_group1`` at its mean register arrival.
+     - C3: ``signoff`` in ``shift`` shows the fix incomplete. ``rst_n`` also reaches the partitions of groups
+       0, 2 and 3, and setup from it to ``u_partition_4/rst_n`` misses by 1.389 ns at SS. Open in the sign-off's
+       pending items.
+   * - T4
+     - Each shift gate's latch output moves 16.5 ps after the falling edge at FF, against 50 ps of gating hold and
+       10 ps of uncertainty, so the slack is -43.5 ps (S1). Hold repair does not run in ``shift``.
+     - medium
+     - Two ``HB4xp67_ASAP7_75t_R`` cells placed by the clock-structure script between each latch and its AND gate.
+       The group clocks are combinational, so that the timer no longer counts this delay into their source latency.
+     - C3: ``signoff`` in ``shift`` gives the gating hold of the shift gates of groups 0 and 1 +39.6 ps at FF and
+       +140.3 ps at SS. Its report holds no gating check for the gates of groups 2 and 3, whose clock comes
+       through the NOR gate; that gap is open.
+
 Model findings
 --------------
 

@@ -119,3 +119,25 @@ macros, taps and fill.
      -
      -
      - ``checks_1.rst``
+   * - P5
+     - partition
+     - 1cc061a
+     - clean rebuild to GDS and views; full ``signoff run`` of both variants with ``--record``
+     - +12.4
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 3,596
+     - ``cluster_route_1.rst``
+   * - C3
+     - cluster
+     - c1c9628
+     - clock structure of revision 2, global route, detailed route, GDS; flat timing, stagger; hold ECO
+     - +16.8
+     - 0
+     - -7.4
+     - 0
+     - 0
+     - 4,451
+     - ``cluster_route_1.rst``

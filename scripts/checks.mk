@@ -14,7 +14,7 @@ CHECKS_CLUSTER_SPEF ?= $(CHECKS_CLUSTER_RESULTS)/6_final.spef
 # the partition's parasitics, with CORNER standing for slow or fast
 CHECKS_PARTITION_SPEF ?= $(CHECKS_PARTITION_VIEWS)/tfp_partition_CORNER.spef
 
-.PHONY: checks scan-sim-partition scan-sim-cluster four-state flat-timing checks-partition checks-cluster
+.PHONY: checks scan-sim-partition scan-sim-cluster four-state flat-timing checks-partition checks-cluster ir-maps
 
 checks: four-state scan-sim-partition checks-partition scan-sim-cluster checks-cluster flat-timing
 
@@ -67,3 +67,9 @@ checks-cluster:
 	mkdir -p build/checks
 	CHECK_DB=$(CHECKS_CLUSTER_ODB) CHECK_PARTITION_DB=$(CHECKS_PARTITION_ODB) $(CHECKS_OPENROAD) scripts/check_final.tcl \
 	  | tee build/checks/cluster_final.log; exit $${PIPESTATUS[0]}
+
+# IR drop maps of the top's VDD in each mode, from the last full sign-off runs, on one scale (the
+# specification's 2.0% of 0.7 V)
+ir-maps:
+	$(CHECKS_PYTHON) scripts/ir_map.py build/signoff/tfp_cluster/ir/VDD.voltage.csv doc/images/cluster_ir_func.png --scale-mv 14
+	$(CHECKS_PYTHON) scripts/ir_map.py build/signoff/tfp_cluster_shift/ir/VDD.voltage.csv doc/images/cluster_ir_shift.png --scale-mv 14

@@ -64,6 +64,15 @@ from = ["rst_n", "presetn"]
 modes = ["shift", "capture"]
 reason = "in the test modes both resets bypass their synchronizers and every register runs on scan_clk"
 
+# The partitions are black boxes to the crossing search, which cannot see that in func their scan inputs
+# reach only SI pins, held unselected by scan_enable at 0.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_partition_*.scan_in"]
+modes = ["func"]
+reason = "in func each partition's scan_in reaches only SI pins, which scan_enable at 0 leaves unselected; shift and capture time these ports against their group's clock"
+
 # scan chains are stitched after placement
 [[inserted]]
 hold = { scan_enable = 0 }

@@ -29,7 +29,7 @@ CLUSTER_CTS_ODB := $(CLUSTER_RESULTS)/4_cts.odb
 CLUSTER_FINAL_ODB := $(CLUSTER_RESULTS)/6_final.odb
 
 .PHONY: cluster-views cluster-die cluster-synth cluster-floorplan cluster-place cluster-ir-early cluster-stagger
-.PHONY: cluster-cts cluster-grt cluster-route-probe cluster-route cluster-final
+.PHONY: cluster-cts cluster-grt cluster-route-probe cluster-route cluster-eco cluster-final
 
 # partition views
 cluster-views: $(CLUSTER_VIEWS)/tfp_partition.lef
@@ -84,6 +84,14 @@ cluster-route-probe:
 	PROBE_ODB=$(CLUSTER_RESULTS)/5_1_grt.odb PROBE_DIR=$(CLUSTER_BUILD)/probe PROBE_ITERATIONS=$(CLUSTER_PROBE_ITERATIONS) \
 	  openroad -no_init -no_splash -threads 8 -exit scripts/route_probe.tcl | tee $(CLUSTER_BUILD)/probe/probe.log; \
 	  exit $${PIPESTATUS[0]}
+
+# Hold repair on the routed top, with the routes' own parasitics, and a route of the nets it touches. The
+# routed database before it is kept as 5_route_routed.odb, and a second run starts from that.
+cluster-eco:
+	test -f $(CLUSTER_RESULTS)/5_route_routed.odb || cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_RESULTS)/5_route_routed.odb
+	cp $(CLUSTER_RESULTS)/5_route_routed.odb $(CLUSTER_RESULTS)/5_route.odb
+	$(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CLUSTER_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract)
+	$(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CLUSTER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco NUM_CORES=10)
 
 # fill, final timing, the GDS and the routed picture
 cluster-final:

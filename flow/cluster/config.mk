@@ -73,6 +73,7 @@ export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_ROOT)/flow/common/route.tcl
 export ROUTE_REPORT_TCL = $(CLUSTER_FLOW)/route_report.tcl
 export ROUTE_SETUP_LIMIT_PS = -25
 export ROUTE_HOLD_LIMIT_PS = 0
+export CLUSTER_ECO_HOLD_MARGIN_PS = 5
 
 # final report and layout
 export PRE_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/final.tcl

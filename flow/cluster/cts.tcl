@@ -199,6 +199,9 @@ set tree_names [join [lmap net $tree_nets {$net getName}] " "]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_names]
 utl::info FLW 952 "tree builder nets: $tree_names"
 
+# Swapped masters keep no supply connection, so the supply pins are tied again.
+global_connect
+
 # legalise the moved and new cells, then hold the structure in place
 detailed_placement
 foreach inst [$block getInsts] {

@@ -55,4 +55,4 @@ set markers [llength [regexp -all -inline -line {^\s*violation type} [exec cat $
 utl::info FLW 960 "detailed route: $markers markers"
 
 # routed picture
-gui::show "set ::image_file $reports/routed.png; source flow/common/routed_image.tcl" false
+gui::show "set ::image_file $reports/routed.png; set ::image_height 560; source flow/common/routed_image.tcl" false

@@ -11,4 +11,7 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-save_image -resolution [expr { $height / 1200.0 }] $::image_file
+if { ![info exists ::image_height] } {
+  set ::image_height 1200
+}
+save_image -resolution [expr { $height / double($::image_height) }] $::image_file

@@ -172,10 +172,22 @@ The routes are faster than the global router's estimate: the partition pins came
 ``u_ingress/time_now_base[26]``, -7.4 ps, and ``time_base[14]``, -1.2 ps), whose registers are clocked about 43 ps
 after the mean register that the ports are timed against, and which met hold by a few ps at global route.
 
-A scripted last stage (``make cluster-eco``, ``flow/cluster/eco.tcl``) repairs hold on the routed database with the
-routes' own parasitics from a session of their own, places only the new cells, and routes again. On this database it
-found 29 endpoints under its 5 ps margin and inserted 26 hold buffers. Its detailed route passes over the whole top
-again, about as slowly as the first pass of the full route.
+A scripted last stage (``make cluster-eco``, ``flow/cluster/eco.tcl``) repairs slew and hold on the routed database
+with the routes' own parasitics from a session of their own, places only the new cells, and routes again. Its first
+run, with hold repair alone, found 29 endpoints under its 5 ps margin and inserted 26 hold buffers, and was stopped
+in its detailed route, which passed over the whole top about as slowly as the full route's first pass, to leave the
+machine to the sign-off runs. The second, with ``repair_design`` ahead of the hold repair, resized 18 cells, inserted
+38 buffers in 44 nets and 26 hold buffers, and left 60 nets to route again; the kernel killed its detailed route
+(exit 137) in its first pass, beside the two sign-off runs. No repaired database exists yet, and every figure below
+is of the routed top before the repair.
+
+.. code-block:: text
+
+   [INFO RSZ-0039] Resized 18 instances.
+   [INFO RSZ-0038] Inserted 38 buffers in 44 nets.
+   [INFO RSZ-0046] Found 29 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 26 hold buffers.
+   [INFO FLW-0980] hold ECO: 64 cells added, 60 nets to route again; hold -13.9 ps at the fast corner before
 
 Flat timing
 -----------
@@ -206,3 +218,31 @@ CLUSTER_STAGGER_SPEF=.../6_final.spef``) passes at both corners:
    2 -> 3    962.0                                     2 -> 3    577.7
    3 -> 0    533.5                                     3 -> 0   1125.6
    STAGGER PASS                                        STAGGER PASS
+
+Scan simulation and final checks
+--------------------------------
+
+``make scan-sim-cluster`` on the top's final netlist with the partition's final netlist, in Icarus with the kit's cell
+models and 20 ps on flop outputs, passes every item with no port net mended by hand:
+
+.. code-block:: text
+
+   PASS netlist_drivers: every net that a cell reads has one driver
+   PASS chain_length: 170 chains of 204 to 212 flops by shifting, limit 600
+   PASS shift_pattern: 112370 bits out of scan_out after the marker, 0 differ from scan_in
+   PASS load: 34954 flops hold the loaded pattern, 0 do not
+   PASS capture: 19449 flops clocked, capture changes 6722 bits, 0 flops differ from the netlist's D, 2337 unknown
+   PASS unload: 32617 captured bits unloaded, 0 differ from the prediction
+   PASS group_phases: last shift edge of groups 0 to 3 at 0.000, 1.440, 2.000, 3.440 ns after scan_clk rose, expected 0.000, 1.440, 2.000, 3.440
+
+signoff's own shift test on the same netlist, without cell delays, fails for the top's chains of group 0
+(``scan_out[152]`` to ``[157]``); that miss is open. ``make checks-cluster`` passes all 13 items on the routed top,
+among them ``pins_inside_die`` and ``routing_layers``, which failed on C2's global-route database.
+
+.. code-block:: text
+
+   PASS hold_buffers_cluster: 17979 hold buffers, 1834.9 of 33725.3 um2 of cells, 5.44%, limit under 8%, 48 delay line stages not counted
+   PASS slvt_cluster: 29261 of 223399 cells SLVT, 13.10%, limit 32%
+   PASS chains: 170 chains of 204 to 212 flops, 3.92% apart, limits 600 and 5%
+   PASS pins_inside_die: 0 pin shapes reach outside the die
+   PASS routing_layers: 29605 signal nets routed, 0 of them above M7 , supply on M1, M2, M3, M5, M6, M7, M8, M9

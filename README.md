@@ -10,14 +10,18 @@ built in ASAP7 at 900 MHz as a top level, `tfp_cluster`, holding eight identical
 ![routed cluster top](doc/images/cluster_routed.png)
 
 **Status: not signed off.** The partition is routed to GDS with its views, and its full `signoff run` with
-`--record` gives SIGNOFF PASS (P5). The top is routed to GDS with no router marker and no antenna violation (C3), with
+`--record` gives SIGNOFF PASS (P5); its shift variant passed every check but `record`, whose stale pending row was
+then removed, and wrote its row to `runs/signoff.csv`. The top is routed to GDS with no router marker and no antenna violation (C3), with
 the clock distribution built by script: the flat timing script on both levels' routed netlists measures core clock
 insertion at 485.7 ps and skew at 89.2 ps at SS, and the stagger script passes at SS and FF. The top's full
-`signoff run` of both variants fails, and every item that fails is in `signoff/pending` with its figure and cause:
-hold in `capture` and at the scan ports of group 2 and the resets in `shift`, slew at 11 input buffers, the
+`signoff run` of both variants was started on the routed top, and every check but DRC (463 windows of the top's GDS,
+still running when the session ended), levels, goals and record finished. Every item that fails is in
+`signoff/pending` with its figure and cause: setup from `rst_n` and hold at group 2's scan ports in `shift`, hold
+at scan ports in `capture`, slew at 11 input buffers, the
 unbuffered `scan_clk`, the supply pins of the swapped delay-line stages, unlisted latches and unread inputs, the
 previous partition abstract in the top's database, and the shift workload on the final netlist. A scripted repair
-stage for slew and hold on the routed top (`make cluster-eco`) was written and not finished.
+stage for slew and hold on the routed top (`make cluster-eco`) ran its repair, and its route of the 60 touched nets
+did not finish in the session (the kernel killed it beside the sign-off runs), so no repaired database exists yet.
 
 **RTL freeze.** The RTL is frozen from commit ea733b8. A later change to `rtl/` needs a reason from a report, a
 review or a failing test, named in its commit message. Coverage runs in CI. No RTL changed after the freeze: the

@@ -1,7 +1,9 @@
 C3: the top's clock distribution built by script, and its detailed route
 =========================================================================
 
-The partition was rebuilt from a clean build folder with its views (P5), and the top was taken from synthesis
+The partition was rebuilt from a clean build folder with its views (P5). Its full sign-off runs with ``--record``
+give the same figures as P4 and end in ``SIGNOFF PASS tfp_partition: 28 passed`` and, once the stale pending row of
+its record was removed, ``SIGNOFF PASS tfp_partition_shift: 28 passed``. The top was taken from synthesis
 through the clock tree and global route with the clock distribution of revision 2, then routed.
 
 C2's detailed route

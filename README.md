@@ -10,8 +10,8 @@ built in ASAP7 at 900 MHz as a top level, `tfp_cluster`, holding eight identical
 ![routed cluster top](doc/images/cluster_routed.png)
 
 **Status: not signed off.** The partition is routed to GDS with its views, and its full `signoff run` with
-`--record` gives SIGNOFF PASS (P5); its shift variant passed every check but `record`, whose stale pending row was
-then removed, and wrote its row to `runs/signoff.csv`. The top is routed to GDS with no router marker and no antenna violation (C3), with
+`--record` gives SIGNOFF PASS (P5), and so does that of its shift variant (SIGNOFF PASS tfp_partition_shift,
+28 checks passed). The top is routed to GDS with no router marker and no antenna violation (C3), with
 the clock distribution built by script: the flat timing script on both levels' routed netlists measures core clock
 insertion at 485.7 ps and skew at 89.2 ps at SS, and the stagger script passes at SS and FF. The top's full
 `signoff run` of both variants was started on the routed top, and every check but DRC (463 windows of the top's GDS,

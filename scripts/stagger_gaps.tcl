@@ -150,6 +150,35 @@ foreach line {1 3} {
     puts [format "delay line %d: %d stages, %.1f ps early, %.1f ps late, %.1f and %.1f ps a stage" $line \
         [llength $stages] {*}$times [expr {[lindex $times 0] / [llength $stages]}] [expr {[lindex $times 1] / [llength $stages]}]]
 }
+# Each shift gate needs its clock-gating check, since it alone guards the change between shift and
+# capture. A gate whose check the timer does not report fails the stagger.
+if {[info exists ::env(STAGGER_DROP_GATE)]} {
+    set_disable_timing [get_pins "u_clock_control/g_shift\\\[$::env(STAGGER_DROP_GATE)\\\].u_gate/B"]
+}
+puts "shift gate  gating setup ps  gating hold ps"
+for {set group 0} {$group < 4} {incr group} {
+    set enable [get_pins "u_clock_control/g_shift\\\[$group\\\].u_gate/B"]
+    set slacks {}
+    foreach min_max {max min} {
+        set ends [find_timing_paths -to $enable -path_delay $min_max]
+        set slack ""
+        foreach end $ends {
+            if {[$end is_gated_clock]} {
+                set slack [format %.1f [sta::time_sta_ui [$end slack]]]
+            }
+        }
+        lappend slacks $slack
+    }
+    if {[lindex $slacks 0] eq "" || [lindex $slacks 1] eq ""} {
+        puts [format "%10d  no clock-gating check" $group]
+        set failed 1
+        continue
+    }
+    puts [format "%10d  %15s  %14s" $group {*}$slacks]
+    if {[lindex $slacks 0] < 0 || [lindex $slacks 1] < 0} {
+        set failed 1
+    }
+}
 puts "gap        ps"
 foreach {from to} {0 1 1 2 2 3 3 0} {
     set next [expr {$early($to) + ($to == 0 ? $period : 0)}]
@@ -160,7 +189,7 @@ foreach {from to} {0 1 1 2 2 3 3 0} {
     }
 }
 if {$failed} {
-    puts "STAGGER FAIL: a gap is under $minimum_gap ps or a group holds more than $maximum_share% of the scan flops"
+    puts "STAGGER FAIL: a gap is under $minimum_gap ps, a group holds more than $maximum_share% of the scan flops, or a shift gate misses its gating check"
     exit 1
 }
 puts "STAGGER PASS"

@@ -25,6 +25,24 @@ gds = "build/partition/results/6_final.gds"
 lib = { slow = "$partition_views/tfp_partition_slow.lib", typical = "$partition_views/tfp_partition_typ.lib", fast = "$partition_views/tfp_partition_fast.lib" }
 report = "build/signoff/tfp_partition_shift/report.json"
 
+# structure
+[[allow]]
+what = "latch"
+names = ["u_clock_control.g_capture*u_latch", "u_clock_control.g_shift*u_latch"]
+reason = "the capture and shift clock gates of the clock control are built as a low-transparent latch and an AND gate, so that no test enable can open them at the change of scan_enable that they hide"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "time_base[0]", "time_base[1]", "time_base[2]", "time_base[3]",
+         "time_base[4]", "time_base[5]", "time_base[6]", "time_base[7]", "time_base[8]", "time_base[9]",
+         "time_base[37]", "time_base[38]", "time_base[39]", "time_base[40]", "time_base[41]",
+         "time_base[42]", "time_base[43]", "time_base[44]", "time_base[45]", "time_base[46]",
+         "time_base[47]", "time_base[48]", "time_base[49]", "time_base[50]", "time_base[51]",
+         "time_base[52]", "time_base[53]", "time_base[54]", "time_base[55]", "time_base[56]",
+         "time_base[57]", "time_base[58]", "time_base[59]", "time_base[60]", "time_base[61]",
+         "time_base[62]", "time_base[63]"]
+reason = "every APB access is one 32-bit word, so paddr[1:0] are not decoded; the time stamps count in steps of 1,024 ns and are at most 27 bits wide, so only time_base[36:10] is read (Chaiya-TFP interface, section Cluster ports)"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]

@@ -19,6 +19,30 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 set_clock_gating_check -setup 50 -hold 50 [get_cells {u_clock_control/g_shift\[0\].u_gate u_clock_control/g_shift\[1\].u_gate
     u_clock_control/g_shift\[2\].u_gate u_clock_control/g_shift\[3\].u_gate}]
 
+# Groups 2 and 3 gate scan_clk inverted by the NOR. For their gates the timer pairs the latch opening at a
+# rising edge of scan_clk with the gate clock's fall a period earlier, so the gating hold check passes by a
+# period. Their latch opens on exactly the edge at which their gate clock falls, as for groups 0 and 1, so
+# the hold check is moved to that edge. This makes the check stricter, never looser.
+set_multicycle_path -hold -1 -to [get_pins {u_clock_control/g_shift\[2\].u_gate/B u_clock_control/g_shift\[3\].u_gate/B}]
+
+# The ASAP7 scan flop keeps an unconditional setup and hold check on SI beside the conditional ones. With
+# the scan enable at 0 every scan flop takes D, and scan_in matters only in shift, so the SI checks are
+# disabled here, as the shift constraints disable those on D.
+set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+# same reason, for the partitions' scan inputs, which reach only SI pins inside, where the partition is
+# read as its timing model
+foreach partition [get_cells u_partition_*] {
+    if {[get_property $partition is_hierarchical]} {
+        continue
+    }
+    foreach pin [get_pins -of_objects $partition -filter "direction == input"] {
+        set port [get_property $pin lib_pin_name]
+        if {[string match scan_in* $port]} {
+            set_disable_timing -from clk -to $port $partition
+        }
+    }
+}
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay

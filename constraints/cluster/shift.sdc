@@ -4,6 +4,11 @@ set_units -time ps -capacitance fF
 set_case_analysis 1 [get_ports test_mode]
 # same reason, for the scan enable, which selects SI on every scan flop and opens every clock gate
 set_case_analysis 1 [get_ports scan_enable]
+# The tester holds both resets inactive from the first shift edge of a load to the last of its unload,
+# so they are static in this mode. Reset paths are timed in func and capture.
+set_case_analysis 1 [get_ports rst_n]
+# same reason, for the APB reset
+set_case_analysis 1 [get_ports presetn]
 
 # tester clock
 create_clock -name scan_clk -period 4000 [get_ports scan_clk]
@@ -41,12 +46,32 @@ foreach group {0 1 2 3} {
 set_clock_gating_check -setup 50 -hold 50 [get_cells {u_clock_control/g_shift\[0\].u_gate u_clock_control/g_shift\[1\].u_gate
     u_clock_control/g_shift\[2\].u_gate u_clock_control/g_shift\[3\].u_gate}]
 
+# Groups 2 and 3 gate scan_clk inverted by the NOR. For their gates the timer pairs the latch opening at a
+# rising edge of scan_clk with the gate clock's fall a period earlier, so the gating hold check passes by a
+# period. Their latch opens on exactly the edge at which their gate clock falls, as for groups 0 and 1, so
+# the hold check is moved to that edge. This makes the check stricter, never looser.
+set_multicycle_path -hold -1 -to [get_pins {u_clock_control/g_shift\[2\].u_gate/B u_clock_control/g_shift\[3\].u_gate/B}]
+
 # The ASAP7 scan flop and clock gate keep an unconditional setup and hold check on D and ENA beside
 # the conditional ones, and OpenSTA keeps it with SE at 1. Functional paths cross between stagger
 # groups and carry nothing in shift, so these data checks are disabled while the SI checks stay timed.
 set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
 # same reason, for the functional enable of the clock gates
 set_disable_timing -from CLK -to ENA [get_lib_cells */ICG*]
+# The partition's timing model keeps the setup and hold checks of its functional inputs, which stand for
+# D pins that the scan enable leaves unselected. They are disabled for the same reason, and scan_in keeps
+# its checks. Read as a netlist, the partition's own scan flops take the lines above.
+foreach partition [get_cells u_partition_*] {
+    if {[get_property $partition is_hierarchical]} {
+        continue
+    }
+    foreach pin [get_pins -of_objects $partition -filter "direction == input"] {
+        set port [get_property $pin lib_pin_name]
+        if {![string match scan_in* $port] && $port ni {clk scan_enable test_mode}} {
+            set_disable_timing -from clk -to $port $partition
+        }
+    }
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
@@ -56,12 +81,21 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-source /opt/signoff/sdc.tcl
+# The tester sees only scan_clk at its pin, and the group edges move by about 0.9 ns between the
+# corners, so every port is timed against a virtual copy of scan_clk for its group. Each group's inputs
+# change at one drive time and its outputs are strobed at one strobe time, in ps from the rising edge of
+# scan_clk at the pin, chosen between the group's edges at SS and at FF. Strobe times past the period
+# take the bit that the group's edge launched in the period before.
+set drive_time {2000 3000 200 1200}
+set strobe_time {2600 3600 4800 5700}
+for {set group 0} {$group < 4} {incr group} {
+    create_clock -name scan_clk_tester$group -period 4000 -waveform {0 2000}
+}
+set_clock_uncertainty -setup 120 [get_clocks scan_clk_tester*]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk_tester*]
 
-# Ports of each stagger group are timed against the group's own clock, at 30% of the period. A scan
-# port serves the group of the register it reaches: a partition's chains that of its column, a top
-# chain that of its flops. The APB domain shifts with group 1. A port that reaches no register yet
-# (chains unstitched) is timed against the tester's clock.
+# A scan port serves the group of the register it reaches: a partition's chains that of its column, a
+# top chain that of its flops. The APB domain shifts with group 1.
 set group_inputs {{desc_valid desc_data[*] time_base[*]} {paddr[*] psel penable pwrite pwdata[*]} {} {verdict_ready}}
 set group_outputs {{desc_ready} {prdata[*] pready pslverr} {} {verdict_valid verdict_data[*]}}
 set register_group {}
@@ -70,38 +104,36 @@ for {set group 0} {$group < 4} {incr group} {
         dict set register_group [get_full_name $cell] $group
     }
 }
-set scan_ports {{} {} {} {} {}}
+set scan_ports {{} {} {} {}}
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
     if {[get_property $port direction] eq "input"} {
         set reached [get_fanout -from $port -endpoints_only -only_cells -flat -trace_arcs all]
     } else {
         set reached [get_fanin -to $port -startpoints_only -only_cells -flat -trace_arcs all]
     }
-    set group 4
+    set group ""
     foreach cell $reached {
         if {[dict exists $register_group [get_full_name $cell]]} {
             set group [dict get $register_group [get_full_name $cell]]
         }
     }
+    # before the chains are stitched a top port reaches no register and goes with group 0
+    if {$group eq ""} {
+        set group 0
+    }
     lset scan_ports $group [concat [lindex $scan_ports $group] [list [get_full_name $port]]]
 }
-for {set group 0} {$group < 5} {incr group} {
+
+# drive and strobe by group
+for {set group 0} {$group < 4} {incr group} {
     set ports [lindex $scan_ports $group]
     set inputs [concat [lindex $group_inputs $group] [lsearch -all -inline $ports scan_in*]]
     set outputs [concat [lindex $group_outputs $group] [lsearch -all -inline $ports scan_out*]]
-    set outside [at_mean_arrival [expr {$group < 4 ? "scan_clk_group$group" : "scan_clk"}]]
+    set tester [get_clocks scan_clk_tester$group]
     if {[llength $inputs]} {
-        set_input_delay {*}$outside -max 1200 [get_ports $inputs]
-        set_input_delay {*}$outside -min 0 [get_ports $inputs]
+        set_input_delay -clock $tester [lindex $drive_time $group] [get_ports $inputs]
     }
     if {[llength $outputs]} {
-        set_output_delay {*}$outside -max 1200 [get_ports $outputs]
-        set_output_delay {*}$outside -min 0 [get_ports $outputs]
+        set_output_delay -clock $tester [expr {4000 - [lindex $strobe_time $group]}] [get_ports $outputs]
     }
 }
-
-# Every asynchronous reset pin that rst_n and presetn reach is clocked by group 1 in this mode, so the
-# resets are timed against that group's clock, as its scan ports are.
-set outside [at_mean_arrival scan_clk_group1]
-set_input_delay {*}$outside -max 1200 [get_ports {rst_n presetn}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n presetn}]

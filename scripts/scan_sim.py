@@ -16,8 +16,21 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_")
 SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_")
+CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_")
+AND_OR = re.compile(r"^AO22\w*_ASAP7_75t_")
 GROUP_ROOT = "u_clock_control/g_group[{}].u_group_mux/u_mux"
 SCAN_PERIOD_NS = 4.0
+RESET_PORTS = ("rst_n", "presetn")
+
+# tester times of each stagger group in ns from a scan_clk rise: scan_in is driven so many periods
+# ahead of the rise that captures it, and scan_out is strobed after the rise whose edge shifted it out
+TESTER_TIMES = [
+    # drive, periods ahead, strobe
+    (2.0, 1, 2.6),
+    (3.0, 1, 3.6),
+    (0.2, 0, 4.8),
+    (1.2, 0, 5.7),
+]
 FLOP_OUTPUT_DELAY_NS = 0.02
 
 
@@ -77,10 +90,13 @@ class Level:
                 self.union(left, right)
         self.loads = {}
         self.drivers = {}
+        self.sources = {}
+        self.input_bits = {}
         for port, direction in module.directions.items():
             if direction == "input":
                 for bit in module.bits(port):
                     self.drivers.setdefault(self.find(bit), []).append(f"port {port}")
+                    self.input_bits.setdefault(self.find(bit), bit)
         for index, (cell, name, pins) in enumerate(module.instances):
             ports = cell_ports.get(cell)
             if ports is None:
@@ -96,6 +112,7 @@ class Level:
                 if direction != "input":
                     for bit in bits:
                         self.drivers.setdefault(self.find(bit), []).append(f"{name}.{pin}")
+                        self.sources.setdefault(self.find(bit), (index, pin))
                     continue
                 for position, bit in enumerate(bits):
                     self.loads.setdefault(self.find(bit), []).append((index, pin, width - 1 - position))
@@ -131,6 +148,37 @@ class Level:
         if not bits:
             return None
         return self.find(bits[len(bits) - 1 - bit])
+
+    # The origin of a net through buffers and inverters and, for a clock, also through clock gates and
+    # the muxes that test_mode holds on their first input: ("group", g, parity), ("port", bit, parity)
+    # or None for anything else.
+    def origin(self, net, roots=(), clock=False):
+        parity = 0
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            if net in self.input_bits:
+                return "port", self.input_bits[net], parity
+            if net not in self.sources:
+                return None
+            index, pin = self.sources[net]
+            cell, name, _ = self.module.instances[index]
+            if name in roots:
+                return "group", roots.index(name), parity
+            if (BUFFER.match(cell) or INVERTER.match(cell)) and pin == "Y":
+                parity ^= 1 if INVERTER.match(cell) else 0
+                net = self.pin_net(index, "A")
+            elif clock and CLOCK_GATE.match(cell) and pin == "GCLK":
+                net = self.pin_net(index, "CLK")
+            elif clock and AND_OR.match(cell) and pin == "Y" and self.test_mode_selects(index):
+                net = self.pin_net(index, "A1")
+            else:
+                return None
+        return None
+
+    def test_mode_selects(self, index):
+        selects = [self.origin(self.pin_net(index, pin)) for pin in ("A2", "B2")]
+        return selects == [("port", "test_mode", 0), ("port", "test_mode", 1)]
 
     # The successor of a scan net is the one SI pin, child scan input or scan output port that it reaches
     # through buffers and inverters. Anything else is a broken or forked chain.
@@ -217,8 +265,64 @@ class Level:
         return self.chains
 
 
+# The stagger group of a chain is that of the group root clocking all its flops, through the partition
+# clock pin for flops inside a partition.
+def chain_groups(level, roots):
+    names = {name: index for index, (_, name, _) in enumerate(level.module.instances)}
+    child_names = {}
+    child_clocks = {}
+    origins = {}
+    found = []
+    for number, chain in enumerate(level.chains):
+        if chain is None:
+            raise CheckError(f"chain {number}, which is not traced")
+        seen = set()
+        for path, _ in chain[1]:
+            index = names[path[0]]
+            if len(path) == 1:
+                net = level.pin_net(index, "CLK")
+            else:
+                cell = level.module.instances[index][0]
+                child = level.children[cell]
+                if (cell, path[1]) not in child_clocks:
+                    if cell not in child_names:
+                        child_names[cell] = {name: i for i, (_, name, _) in enumerate(child.module.instances)}
+                    child_clocks[cell, path[1]] = child.origin(child.pin_net(child_names[cell][path[1]], "CLK"),
+                                                               clock=True)
+                source = child_clocks[cell, path[1]]
+                if source is None or source[0] != "port" or source[2]:
+                    raise CheckError(f"chain {number}, since {'/'.join(path)} has no clock from a port of {cell}")
+                port = re.sub(r"\[\d+\]$", "", source[1])
+                bits = level.module.instances[index][2].get(port, [])
+                position = child.module.bits(port).index(source[1])
+                net = level.find(bits[position]) if bits else None
+            if net not in origins:
+                origins[net] = level.origin(net, roots, clock=True)
+            seen.add(origins[net])
+        if len(seen) != 1 or None in seen or next(iter(seen))[0] != "group" or next(iter(seen))[2]:
+            raise CheckError(f"chain {number}, whose flops are clocked from {sorted(seen, key=str)[:3]}")
+        found.append(next(iter(seen))[1])
+    return found
+
+
 # testbench
-def testbench(top, chains, flops, shift_in, capture_inputs, groups, unload_in):
+def period_events(clock, used):
+    """one scan period of the tester as (offset, order, statement)"""
+    half = SCAN_PERIOD_NS / 2
+    clocked = "if (period >= 0 && period < periods)"
+    events = [(0.0, 0, f"{clocked} {clock} = 1'b1;"), (half, 0, f"{clocked} {clock} = 1'b0;")]
+    latest = max(TESTER_TIMES[group][2] for group in used)
+    for group in used:
+        drive, ahead, strobe = TESTER_TIMES[group]
+        events.append((drive, 1, f"drive({group}, period{f' + {ahead}' if ahead else ''});"))
+        back = int(strobe // SCAN_PERIOD_NS)
+        events.append((strobe - back * SCAN_PERIOD_NS, 2, f"strobe({group}, period{f' - {back}' if back else ''});"))
+    back = int(latest // SCAN_PERIOD_NS)
+    events.append((latest - back * SCAN_PERIOD_NS, 3, f"show(period{f' - {back}' if back else ''});"))
+    return sorted(events)
+
+
+def testbench(top, chains, flops, shift_in, capture_inputs, groups, unload_in, chain_group, pulse_reset):
     count = len(chains)
     total = len(flops)
     paths = [".".join(["dut"] + [escape(part) for part in path]) for path in flops]
@@ -231,20 +335,41 @@ def testbench(top, chains, flops, shift_in, capture_inputs, groups, unload_in):
     lines += [
         f"  reg [{count - 1}:0] shift_stimulus [0:{len(shift_in) - 1}];",
         f"  reg [{count - 1}:0] unload_stimulus [0:{len(unload_in) - 1}];",
+        f"  reg [{count - 1}:0] group_mask [0:{len(TESTER_TIMES) - 1}];",
+        f"  reg [{count - 1}:0] observed [0:1];",
         f"  reg [0:{total - 1}] loaded, predicted, clocked, captured;",
-        "  integer cycle;",
+        "  reg unloading;",
+        "  integer cycle, periods, lowest;",
         "  integer edges [0:3];",
     ]
     lines += ["  realtime scan_rise = 0.0;", "  realtime phase [0:3];"]
+    clock = "scan_clk" if "scan_clk" in top.directions else "clk"
+
+    # resets from the first load edge to the last unload edge
+    lines += ["  reg shifting = 1'b0;", "  realtime first_edge = 0.0;", "  realtime last_edge = 0.0;"]
+    for port in RESET_PORTS:
+        if top.directions.get(port) != "input":
+            continue
+        lines += [
+            f"  realtime {port}_low = -1.0;",
+            f"  always @(shifting or {port})",
+            f"    if (shifting && {port} !== 1'b1 && {port}_low < 0.0) begin",
+            f"      {port}_low = $realtime;",
+            f'      $display("RESET {port} %.3f", $realtime);',
+            "    end",
+        ]
     if groups:
         lines.append("  always @(posedge scan_clk) scan_rise = $realtime;")
+    else:
+        lines.append(f"  always @(posedge {clock}) if (shifting) last_edge = $realtime;")
     for group, root in enumerate(groups):
         lines.append(f"  always @(posedge dut.{escape(root)}.Y) begin")
         lines.append(f"    edges[{group}] = edges[{group}] + 1;")
         lines.append(f"    phase[{group}] = $realtime - scan_rise;")
+        lines.append("    if (shifting) last_edge = $realtime;")
         lines.append("  end")
-    clock = "scan_clk" if "scan_clk" in top.directions else "clk"
-    half = SCAN_PERIOD_NS / 2
+
+    # tester drive and strobe of each group
     lines += [
         "  task report_edges(input [63:0] window);",
         "    begin",
@@ -252,25 +377,50 @@ def testbench(top, chains, flops, shift_in, capture_inputs, groups, unload_in):
         "      edges[0] = 0; edges[1] = 0; edges[2] = 0; edges[3] = 0;",
         "    end",
         "  endtask",
-        "  task shift_cycle(input [63:0] label, input integer number);",
-        "    begin",
-        f"      {clock} = 1'b1;",
-        f"      #{half};",
-        f"      {clock} = 1'b0;",
-        f"      #{SCAN_PERIOD_NS * 0.425:.3f};",
-        '      $display("%0s %0d %b", label, number, scan_out);',
-        f"      #{SCAN_PERIOD_NS * 0.0125:.3f};",
+        "  task drive(input integer group, input integer number);",
+        "    if (number >= 0 && number < periods)",
+        "      scan_in = (scan_in & ~group_mask[group])",
+        "        | ((unloading ? unload_stimulus[number] : shift_stimulus[number]) & group_mask[group]);",
+        "  endtask",
+        "  task strobe(input integer group, input integer number);",
+        "    if (number >= lowest && number < periods)",
+        "      observed[number & 1] = (observed[number & 1] & ~group_mask[group]) | (scan_out & group_mask[group]);",
+        "  endtask",
+        "  task show(input integer number);",
+        "    if (number >= lowest && number < periods) begin",
+        '      if (unloading) $display("UNLOAD %0d %b", number, observed[number & 1]);',
+        '      else $display("SHIFT %0d %b", number, observed[number & 1]);',
         "    end",
         "  endtask",
+        "  task scan_period(input integer period);",
+        "    begin",
+    ]
+    used = sorted(set(chain_group))
+    now = 0.0
+    for offset, _, statement in period_events(clock, used):
+        if offset > now:
+            lines.append(f"      #{offset - now:.3f};")
+            now = offset
+        lines.append(f"      {statement}")
+    lines += [f"      #{SCAN_PERIOD_NS - now:.3f};", "    end", "  endtask"]
+
+    # periods before the first rise and after the last one that still drive or strobe
+    first = -max(TESTER_TIMES[group][1] for group in used)
+    tail = int(max(TESTER_TIMES[group][2] for group in used) // SCAN_PERIOD_NS)
+    half = SCAN_PERIOD_NS / 2
+    lines += [
         "  initial begin",
         '    $readmemb("shift.mem", shift_stimulus);',
         '    $readmemb("unload.mem", unload_stimulus);',
         "    edges[0] = 0; edges[1] = 0; edges[2] = 0; edges[3] = 0;",
     ]
+    for group in range(len(TESTER_TIMES)):
+        mask = "".join("1" if chain_group[chain] == group else "0" for chain in reversed(range(count)))
+        lines.append(f"    group_mask[{group}] = {count}'b{mask};")
     for port, value in capture_inputs.items():
         lines.append(f"    {escape(port)} = {top.port_width(port)}'b{value};")
     lines += [
-        "    scan_in = shift_stimulus[0];",
+        f"    scan_in = {count}'b0;",
         f"    #{SCAN_PERIOD_NS * 2};",
         "    // test mode is entered with scan_clk parked low, which clears the stagger gates",
         "    test_mode = 1'b1;",
@@ -280,10 +430,18 @@ def testbench(top, chains, flops, shift_in, capture_inputs, groups, unload_in):
         "    scan_enable = 1'b1;",
         f"    #{SCAN_PERIOD_NS * 2};",
         "    report_edges(\"entry\");",
-        f"    for (cycle = 0; cycle < {len(shift_in)}; cycle = cycle + 1) begin",
-        "      scan_in = shift_stimulus[cycle];",
-        f"      #{SCAN_PERIOD_NS * 0.0625:.4f};",
-        '      shift_cycle("SHIFT", cycle);',
+        f"    unloading = 1'b0; periods = {len(shift_in)}; lowest = 0;",
+        f"    for (cycle = {first}; cycle < {len(shift_in) + tail}; cycle = cycle + 1) begin",
+        "      if (cycle == 0) begin",
+        "        shifting = 1'b1;",
+        "        first_edge = $realtime;",
+        "      end",
+    ]
+    if pulse_reset:
+        middle = len(shift_in) // 2
+        lines += [f"      if (cycle == {middle}) rst_n = 1'b0;", f"      if (cycle == {middle + 1}) rst_n = 1'b1;"]
+    lines += [
+        "      scan_period(cycle);",
         "    end",
         "    report_edges(\"shift\");",
         '    $display("PHASES %.4f %.4f %.4f %.4f", phase[0], phase[1], phase[2], phase[3]);',
@@ -311,14 +469,13 @@ def testbench(top, chains, flops, shift_in, capture_inputs, groups, unload_in):
         f"    #{SCAN_PERIOD_NS - half / 2};",
         "    scan_enable = 1'b1;",
         f"    #{SCAN_PERIOD_NS};",
-        '    $display("UNLOAD -1 %b", scan_out);',
         "    report_edges(\"capture\");",
-        f"    for (cycle = 0; cycle < {len(unload_in)}; cycle = cycle + 1) begin",
-        "      scan_in = unload_stimulus[cycle];",
-        f"      #{SCAN_PERIOD_NS * 0.0625:.4f};",
-        '      shift_cycle("UNLOAD", cycle);',
-        "    end",
+        f"    unloading = 1'b1; periods = {len(unload_in)}; lowest = -1;",
+        f"    for (cycle = {first}; cycle < {len(unload_in) + tail}; cycle = cycle + 1)",
+        "      scan_period(cycle);",
         "    report_edges(\"unload\");",
+        "    shifting = 1'b0;",
+        '    $display("WINDOW %.3f %.3f", first_edge, last_edge);',
         '    $display("DONE");',
         "    $finish(0);",
         "  end",
@@ -339,6 +496,7 @@ def main():
     parser.add_argument("--spread", type=float, default=0.05)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--pulse-reset", action="store_true")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -427,6 +585,15 @@ def main():
             if root not in names:
                 fail_hard(f"no stagger group root {root}")
             groups.append(root)
+        try:
+            chain_group = chain_groups(level, groups)
+        except CheckError as error:
+            fail_hard(f"no stagger group for {error}")
+    else:
+        # a partition on its own shifts on the rise of clk, as group 0 does
+        chain_group = [0] * count
+    print("chains by stagger group: " + ", ".join(f"{chain_group.count(group)} in {group}"
+                                                  for group in range(len(TESTER_TIMES))))
 
     # run-time copies: cells, the top netlist with a delay in each stagger stage, testbench
     with open(os.path.join(args.out, "cells.v"), "w") as stream:
@@ -455,7 +622,8 @@ def main():
     with open(os.path.join(args.out, "unload.mem"), "w") as stream:
         stream.writelines("".join(str(b) for b in reversed(row)) + "\n" for row in unload_in)
     with open(os.path.join(args.out, "scan_tb.v"), "w") as stream:
-        stream.write("\n".join(testbench(top, chains, flops, shift_in, capture_inputs, groups, unload_in)) + "\n")
+        stream.write("\n".join(testbench(top, chains, flops, shift_in, capture_inputs, groups, unload_in, chain_group,
+                                         args.pulse_reset)) + "\n")
 
     # simulation
     sources = ["scan_tb.v", "netlist.v", "cells.v"] + [os.path.abspath(p) for p in args.models]
@@ -482,6 +650,8 @@ def main():
     unloaded = {}
     vectors = {}
     edges = {}
+    resets = {}
+    window = None
     done = False
     for line in result.stdout.splitlines():
         fields = line.split()
@@ -495,20 +665,26 @@ def main():
             edges[fields[1]] = [int(f) for f in fields[2:]]
         elif fields[0] == "PHASES" and len(fields) == 5:
             edges["phases"] = [float(f) for f in fields[1:]]
+        elif fields[0] == "RESET" and len(fields) == 3 and fields[1] in RESET_PORTS:
+            resets[fields[1]] = float(fields[2])
+        elif fields[0] == "WINDOW" and len(fields) == 3:
+            window = [float(f) for f in fields[1:]]
         elif fields == ["DONE"]:
             done = True
         else:
             fail_hard(f"unparsed simulation line: {line[:120]}")
-    if not done or len(shifted) != len(shift_in) or len(unloaded) != len(unload_in) + 1 or len(vectors) != 4:
+    if (not done or len(shifted) != len(shift_in) or len(unloaded) != len(unload_in) + 1 or len(vectors) != 4
+            or window is None):
         fail_hard("simulation output incomplete")
 
+    reset_ports = [port for port in RESET_PORTS if top.directions.get(port) == "input"]
     return evaluate(args, chains, driver_errors, trace_errors, shift_in, unload_in, shifted, unloaded, vectors, edges,
-                    marker, span, groups, stages)
+                    marker, span, groups, stages, reset_ports, resets, window)
 
 
 
 def evaluate(args, chains, driver_errors, trace_errors, shift_in, unload_in, shifted, unloaded, vectors, edges, marker, span,
-             groups, stages):
+             groups, stages, reset_ports, resets, window):
     failures = 0
 
     def result(name, ok, detail):
@@ -569,6 +745,17 @@ def evaluate(args, chains, driver_errors, trace_errors, shift_in, unload_in, shi
     result("shift_pattern", mismatches == 0 and compared > 0 and not unknown,
            f"{compared} bits out of scan_out after the marker, {mismatches} differ from scan_in"
            + (f", {len(unknown)} chains without a length not compared" if unknown else ""))
+
+    # resets inactive from the first load edge to the last unload edge
+    first, last = window
+    early = sorted((time, port) for port, time in resets.items() if time <= last)
+    if early:
+        detail = f"{early[0][1]} low at {early[0][0]:.3f} ns, between the first load edge at {first:.3f} ns and the " \
+                 f"last unload edge at {last:.3f} ns"
+    else:
+        detail = f"{' and '.join(reset_ports) or 'no reset'} at 1 from the first load edge at {first:.3f} ns to the " \
+                 f"last unload edge at {last:.3f} ns"
+    result("reset_static", not early and last > first, detail)
 
     # states after the load, from the traced order
     if trace_errors:

@@ -44,7 +44,8 @@ flat-timing:
 	mkdir -p build/flat
 	status=0; \
 	for mode in func shift capture; do \
-	  for corner in slow fast; do \
+	  corners="slow fast"; test $$mode = shift && corners="slow typ fast"; \
+	  for corner in $$corners; do \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=build/flat FLOW_HOME=$(FLOW_HOME) \
 	    FLAT_TOP_NETLIST=$(CHECKS_CLUSTER_NETLIST) FLAT_TOP_SPEF=$(CHECKS_CLUSTER_SPEF) \
 	    FLAT_PARTITION_NETLIST=$(CHECKS_PARTITION_NETLIST) \

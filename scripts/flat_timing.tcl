@@ -29,14 +29,14 @@ foreach name { FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PARTITION_NETLIST FLAT_PARTIT
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set sdc constraints/cluster/$mode.sdc
-if { ![file isfile $sdc] || $corner ni { slow fast } } {
+if { ![file isfile $sdc] || $corner ni { slow typ fast } } {
   stop "no mode $mode or corner $corner"
 }
 set label ${mode}_$corner
 
 # libraries of the corner, as the platform lists them, and the macros' typical views
 set platform $::env(FLOW_HOME)/platforms/asap7
-set suffix [dict get { slow SS fast FF } $corner]
+set suffix [dict get { slow SS typ TT fast FF } $corner]
 foreach vt { LVT RVT SLVT } {
   foreach { kind release } { AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz } {
     set library $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${suffix}_nldm_$release
@@ -112,6 +112,31 @@ if { $mode == "shift" } {
 # constraints hold no macro, so the same derate is set here.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells { */fakeram7_64x256 */fakeram_256x128 */fakeregfile_128x64 }]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells { */fakeram7_64x256 */fakeram_256x128 */fakeregfile_128x64 }]
+
+# The tester's clock at the shift gates and the test multiplexers, past its last buffer and, for groups
+# 2 and 3, past the inverting NOR. The clock checks hold it to 60 ps at the typical corner.
+if { $mode == "shift" } {
+  set net [get_nets -of_objects [get_ports scan_clk]]
+  while { 1 } {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if { [llength $loads] != 1 || ![get_property [get_cells -of_objects $loads] is_buffer] } {
+      break
+    }
+    set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction == output"]]
+  }
+  lappend loads {*}[get_pins -of_objects [get_nets -of_objects [get_pins u_clock_control/u_scan_inverter/Y]] -filter "direction == input"]
+  set worst 0.0
+  foreach pin $loads {
+    set slew [get_property $pin slew_max]
+    puts [format "scan_clk slew %-44s %6.1f ps" [get_full_name $pin] $slew]
+    set worst [expr { max($worst, $slew) }]
+  }
+  if { $corner == "typ" } {
+    result scan_clk_slew_$corner [expr { $worst <= 60.0 }] [format "%.1f ps at most over %d pins, limit 60 ps" $worst [llength $loads]]
+  } else {
+    puts [format "scan_clk slew at %s: %.1f ps at most over %d pins" $corner $worst [llength $loads]]
+  }
+}
 
 # setup and hold
 set setup [worst_slack -max]

@@ -110,6 +110,28 @@ for {set stage $stages} {$stage >= 1} {incr stage -1} {
 }
 $head connect $clk_net
 
+# The tester's clock runs about 166 um from its pin to the clock control, so it gets a trunk of its own:
+# a buffer beside the pin, one halfway and one at the root cells, up the middle channel and along the
+# spine's centre line.
+set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_loads [net_loads $scan_net]
+lassign [clock_bterm_location scan_clk] scan_x scan_y
+set scan_path [list [list $scan_x $scan_y] [list $scan_x $centre_y] [list $centre_x $centre_y]]
+set stages $::env(CLUSTER_SCAN_TRUNK_STAGES)
+set tail $scan_net
+for {set stage 1} {$stage <= $stages} {incr stage} {
+    lassign [path_point $scan_path [expr {double($stage - 1) / ($stages - 1)}]] x y
+    set buffer [structure_buffer $buffer_master clkbuf_scan_trunk_$stage $x $y]
+    [$buffer findITerm A] connect $tail
+    set tail [[$buffer findITerm Y] getNet]
+}
+foreach load $scan_loads {
+    $load disconnect
+    $load connect $tail
+}
+utl::info FLW 960 [format "scan_clk trunk: %d stages over %.1f um to %d loads" $stages \
+    [expr {[path_length $scan_path] / double($dbu)}] [llength $scan_loads]]
+
 # branches and column points
 for {set group 0} {$group < 4} {incr group} {
     set column_x($group) [partition_pin_x [$block findInst u_partition_[expr {2 * $group}]]]

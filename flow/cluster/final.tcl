@@ -25,3 +25,7 @@ utl::info FLW 971 "$renamed port nets take their port's name"
 # the top's grid. They take the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# every cell that a script added or swapped on both rails, and each rail in one piece
+source flow/common/supply_check.tcl
+utl::info FLW 972 "supply pins: every one on its net"

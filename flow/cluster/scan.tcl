@@ -41,7 +41,11 @@ for {set group 0} {$group < 4} {incr group} {
     set total [llength $flops]
     for {set k 0} {$k < $count} {incr k} {
         set chain [lindex $chains $k]
-        set members [lrange $flops [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+        # SDFH has only QN, so a chain of odd length inverts. The cuts fall on even counts, so that every
+        # chain but perhaps a group's last has an even length.
+        set first [expr {2 * ($k * $total / $count / 2)}]
+        set last [expr {$k == $count - 1 ? $total - 1 : 2 * (($k + 1) * $total / $count / 2) - 1}]
+        set members [lrange $flops $first $last]
         # a chain must not end on a synchronizer's first stage, so such a flop swaps with the one before
         if {[string match *stage1* [[lindex $members end 3] getName]]} {
             set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
@@ -66,6 +70,17 @@ for {set group 0} {$group < 4} {incr group} {
         if {$old != "NULL"} {
             remove_tie_net $old
         }
+        # an odd chain ends on an inverter, so that scan_out follows scan_in without inversion
+        if {[llength $members] % 2} {
+            set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_R] scan_out_inverter_$chain]
+            lassign [[lindex $members end 3] getLocation] x y
+            $inverter setLocation $x $y
+            $inverter setPlacementStatus PLACED
+            set inverted [odb::dbNet_create $block scan_out_inverted_$chain]
+            [$inverter findITerm A] connect $previous
+            [$inverter findITerm Y] connect $inverted
+            set previous $inverted
+        }
         $out_term connect $previous
         set apb_count [llength [lsearch -all -index 0 $members 0]]
         utl::info FLW 922 "group $group chain [$in_term getName]: [llength $members] flops, $apb_count of the APB domain"
@@ -84,10 +99,51 @@ if {$unassigned} {
 }
 check_chain_lengths $top_inputs
 
+# The stock port buffering ran before the chains were stitched and skipped the ports under case
+# analysis, so every signal port that still meets logic directly gets a buffer beside its pin. The
+# clocks take theirs from the clock structure.
+set core [$block getCoreArea]
+set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set buffered 0
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net == "NULL" || [$term getSigType] ne "SIGNAL" || [$term getName] in {clk pclk scan_clk}} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+        continue
+    }
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $port_master port_buffer_$buffered]
+    set port_net [odb::dbNet_create $block port_net_$buffered]
+    $term disconnect
+    $term connect $port_net
+    if {[$term getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+    } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+    }
+    set pin [[lindex [$term getBPins] 0] getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr buffered
+}
+global_connect
+utl::info FLW 925 "$buffered ports buffered after stitching"
+
 # The scan enable reaches every scan flop and clock gate, and test_mode every test mux, but functional
 # mode holds both by case analysis, so repair_design would leave them single unbuffered nets. They are
 # buffered here with the case analysis lifted.
 unset_case_analysis [get_ports {scan_enable test_mode}]
+# The long nets from the west and south pins to the spine came out of the route longer than placement
+# estimated (0.361 ns of slew against 0.32), so they are repaired here with a third of the limit spare.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 33 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_enable test_mode}]

@@ -1,0 +1,32 @@
+# Setup and hold of one mode (ECO_MODE) on the repaired top, with its extracted routes, after the hold
+# repair of every mode. The stage fails on a negative slack.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+set mode $::env(ECO_MODE)
+set ::clock_tree_built 1
+source $::env(CLUSTER_ROOT)/constraints/cluster/$mode.sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+}
+
+set report $::env(REPORTS_DIR)/5_eco_check_$mode.rpt
+set out [open $report w]
+set failed 0
+foreach corner $::env(CORNERS) {
+    foreach {kind min_max} {setup -max hold -min} {
+        set slack [expr {[worst_slack -corner $corner $min_max] * 1e12}]
+        puts $out [format "%-8s %-5s %-5s %8.1f ps" $mode $corner $kind $slack]
+        if {$slack < 0} {
+            incr failed
+        }
+    }
+}
+close $out
+puts [exec cat $report]
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 1 >> $report
+report_checks -path_delay max -corner slow -group_path_count 3 -digits 1 >> $report
+if {$failed} {
+    utl::error FLW 982 "$failed negative slacks in $mode after the hold repair, see $report"
+}

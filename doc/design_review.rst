@@ -197,10 +197,14 @@ are its findings.
      - The shift SDC timed ``rst_n`` and ``presetn`` against the ideal ``scan_clk`` edge, while group 1's clock
        reaches the reset synchronizers about 0.95 ns later at FF. Removal slack is about -0.9 ns.
      - medium
-     - In ``shift`` the reset ports are timed against ``scan_clk_group1`` at its mean register arrival.
-     - C3: ``signoff`` in ``shift`` shows the fix incomplete. ``rst_n`` also reaches the partitions of groups
-       0, 2 and 3, and setup from it to ``u_partition_4/rst_n`` misses by 1.389 ns at SS. Open in the sign-off's
-       pending items.
+     - First fix, wrong: in ``shift`` the reset ports were timed against ``scan_clk_group1`` at its mean register
+       arrival. Its premise, that only group 1's registers see the resets in ``shift``, does not hold, since
+       ``rst_n`` also reaches the partitions of groups 0, 2 and 3. Replaced by U1: both resets are static in
+       ``shift`` by the tester's rule and set to 1 by case analysis, and reset timing is checked in ``func`` and
+       ``capture``.
+     - C3 with the first fix: setup from ``rst_n`` to ``u_partition_4/rst_n`` missed by 1.389 ns at SS. C3 with
+       U1's constraints (``signoff run --only timing``): no reset path in ``shift``, recovery and removal met in
+       ``capture`` (+46.4 ps removal at FF).
    * - T4
      - Each shift gate's latch output moves 16.5 ps after the falling edge at FF, against 50 ps of gating hold and
        10 ps of uncertainty, so the slack is -43.5 ps (S1). Hold repair does not run in ``shift``.
@@ -208,8 +212,88 @@ are its findings.
      - Two ``HB4xp67_ASAP7_75t_R`` cells placed by the clock-structure script between each latch and its AND gate.
        The group clocks are combinational, so that the timer no longer counts this delay into their source latency.
      - C3: ``signoff`` in ``shift`` gives the gating hold of the shift gates of groups 0 and 1 +39.6 ps at FF and
-       +140.3 ps at SS. Its report holds no gating check for the gates of groups 2 and 3, whose clock comes
-       through the NOR gate; that gap is open.
+       +140.3 ps at SS. The checks of groups 2 and 3 are U4.
+
+Test modes at the top
+---------------------
+
+The routed top of revision 2 (C3) met insertion, skew and the stagger gaps, and its sign-off then failed in
+``shift`` and ``capture``. A review of revision 3 worked the tester's protocol, mode changes and resets through it
+with C3's figures. U1 to U7 are its findings. Constraint fixes were first run on C3's database
+(``signoff run --only timing``, record "C3's test modes and the C4 rebuild"), and the netlist and layout fixes go
+into the rebuilt top C4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 31 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The shift SDC disables D checks on the scan flops, but the partition's timing model keeps the setup and hold
+       checks of its functional inputs (``time_now``, ``dispatch_*``, ``mgmt_request_*``), which stand for such D
+       pins. Paths launched in group 1 into partitions 4 and 5 missed setup by up to 213 ps, and ``rst_n`` into
+       the partitions' ``rst_n`` by 1.389 ns (236 endpoints at SS).
+     - high
+     - The shift SDC disables the model's checks from ``clk`` to every partition input but ``scan_in``, since the
+       sign-off configuration reads one model in every mode. Both resets are static in ``shift`` by the tester's
+       rule and set to 1 by case analysis. The scan simulation and the testbench's shift runs assert the rule.
+     - C3 with the new constraints: setup in ``shift`` +1.678 ns at SS and +1.256 ns at FF, hold +2.4 ps at FF.
+       The rule's checks fail with a reset pulsed in shift (``FAIL reset_static`` in the scan simulation,
+       ``reset asserted in scan shift`` in the testbench).
+   * - U2
+     - The scan ports were timed in 0 to 1.2 ns windows after each group's mean register arrival, which moves by
+       about 0.9 ns between FF and SS for group 1, so no tester could drive them. Group 2's ports, with no top
+       register, missed hold by 166 ps at SS.
+     - high
+     - Virtual clocks with ``scan_clk``'s waveform at the pin, one per group, and fixed drive and strobe times
+       (group 0: 2.0 and 2.6 ns, group 1: 3.0 and 3.6, group 2: 0.2 and 4.8, group 3: 1.2 and 5.7), published in
+       "Chaiya-TFP integration notes". The scan simulation drives and strobes at them.
+     - C3: port setup +1.256 ns, output setup +1.070 ns, output hold +1.320 ns, worst over SS, TT and FF. The
+       locked port budget of 0 to 30% of the period from the mean register arrival cannot hold for a tester, and
+       stays listed in the sign-off's pending items.
+   * - U3
+     - ``func`` false-paths the scan ports, ``capture`` had the SI checks, and ``shift`` had no hold repair, so
+       port and SI hold paths were checked only where nothing repaired them.
+     - medium
+     - The repair stage repairs hold in ``func``, ``capture`` and ``shift`` in turn, each with the routes'
+       extracted parasitics and a route of the nets it touches, and then checks setup and hold in every mode.
+     - C4's repair stage (``make cluster-eco``) and ``signoff`` hold in every mode.
+   * - U4
+     - C3's report held no clock-gating check on the shift gates of groups 2 and 3, whose clock is the NOR
+       gate's inverse.
+     - medium
+     - The timer infers the checks, but for groups 2 and 3 it pairs the latch opening with the gate clock's fall
+       a period early, so their hold passed by a period. The SDC moves that hold check to the edge on which the
+       latch opens, and the stagger script reports all four checks and fails when one is missing.
+     - C3: gating hold of groups 2 and 3 +29.1 ps at FF in ``shift`` (the stagger script) and +29.1 ps in
+       ``capture`` (``signoff``). The stagger script fails with one gate's check disabled.
+   * - U5
+     - ``scan_clk`` ran unbuffered about 166 um from its pin to the clock control (148.8 ps of slew at TT against
+       60).
+     - medium
+     - A trunk of three buffers placed by the clock-structure script, beside the pin, halfway and at the root
+       cells, and the flat timing script reports its slew at the shift gates and test multiplexers at SS, TT and FF.
+     - C4: ``signoff``'s clocks check and the flat timing script in ``shift``.
+   * - U6
+     - ``signoff``'s zero-delay shift test failed at ``scan_out[152]`` to ``[157]``. No flop loses or repeats a
+       bit: the six chains hold 211 flops each, and ``SDFH`` has only ``QN``, so they invert, while the testbench
+       accepts only a non-inverting chain.
+     - medium
+     - The top's chains are cut at even counts, and a chain left with an odd count ends on an inverter, so every
+       top chain passes ``scan_in`` through uninverted.
+     - A copy of the zero-delay simulation with C3's chains 152 to 157 made even passes. C4: ``signoff``'s
+       gate-level simulation.
+   * - U7
+     - C3's ``capture`` hold missed by 52 ps from ``scan_in[164]`` to a top scan flop's SI pin, which keeps an
+       unconditional check while ``scan_enable`` at 0 selects D.
+     - low
+     - The capture SDC disables the scan flops' SI data checks and the partition model's checks on ``scan_in``.
+     - C3: no SI path in ``capture``; the one hold miss left there is ``time_base[36]`` into the time-base
+       register (-5.5 ps at FF), which the repair stage's ``capture`` pass takes.
 
 Model findings
 --------------

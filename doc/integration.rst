@@ -242,11 +242,11 @@ outside the block. Drivers are ``BUFx4_ASAP7_75t_R`` and loads 10 fF.
      - APB target registers (``tfp_apb_target``), on ``pclk``
    * - ``scan_in``, ``scan_out``
      - south
-     - 30% of 4 ns in and out, against the chain's group clock
+     - in ``shift`` the group's drive and strobe times (section Scan and the tester), in ``capture`` 30% of 4 ns
      - first and last flop of each chain, in the chain's group
    * - ``rst_n``, ``presetn``
      - south
-     - 30% of their clock's period
+     - 30% of their clock's period in ``func`` and ``capture``, static in ``shift``
      - the reset synchronizer of each domain
    * - ``scan_enable``
      - south
@@ -301,8 +301,35 @@ In ``shift`` the groups take the shift edge at these times.
      - falling edge delayed by d
 
 d is the delay of the shift delay line, which the flow builds from 24 ``HB4xp67_ASAP7_75t_SL`` stages. "Chaiya-TFP
-specification", section Shift stagger, derives it, and the shift timing report gives it at each corner. The tester
-drives and strobes the scan ports of each chain against its own group's edge.
+specification", section Shift stagger, derives it, and the shift timing report gives it at each corner.
+
+The tester sees only ``scan_clk`` at its pin, while the group edges move by about 0.9 ns between FF and SS. Each
+group's ports are therefore driven and strobed at fixed times from the rising edge of ``scan_clk`` at the pin, which
+lie between that group's edges at SS and at FF with margin at both corners. A chain's group is listed in "Chaiya-TFP
+scan chains".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - ``scan_in`` driven at
+     - ``scan_out`` strobed at
+   * - 0
+     - 2.0 ns, for the next rising edge
+     - 2.6 ns
+   * - 1
+     - 3.0 ns, for the next rising edge
+     - 3.6 ns
+   * - 2
+     - 0.2 ns
+     - 0.8 ns of the next period
+   * - 3
+     - 1.2 ns
+     - 1.7 ns of the next period
+
+A strobe in the next period takes the bit that the group's edge shifted out in the period before. The shift
+constraints time every port against these times, one virtual copy of ``scan_clk`` per group, and the project's scan
+simulation drives and strobes at them.
 
 The tester must follow these rules.
 
@@ -311,7 +338,9 @@ The tester must follow these rules.
 * ``scan_enable`` changes only after ``scan_clk`` has been low for a full period, and ``scan_clk`` stays low until
   ``scan_enable`` has settled. A change of ``scan_enable`` then clocks no register.
 * ``test_mode`` changes only while both ``scan_clk`` and ``clk`` are stopped low.
-* ``rst_n`` and ``presetn`` are held high in both test modes.
+* ``rst_n`` and ``presetn`` are held high from the first shift edge of a load to the last shift edge of its
+  unload, so they are static in ``shift``. A reset in a test mode is applied only with ``scan_enable`` low and
+  ``scan_clk`` held low for a full period before and after it.
 * A chip powered up directly in test mode gets one ``scan_clk`` pulse with ``scan_enable`` low before the first
   load, which clears the clock-gate latches of groups 2 and 3. A chip that has been in ``func`` needs none.
 

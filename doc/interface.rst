@@ -70,7 +70,9 @@ group 2 the falling edge and group 3 the falling edge delayed. Group g clocks th
 (``u_partition_{2g}`` and ``u_partition_{2g+1}``) and the top registers of that quarter of the spine. The APB
 domain at the centre of the spine shifts with group 1.
 The tester changes ``scan_enable`` only after ``scan_clk`` has been low for a full period, and drives ``scan_clk``
-at 50% duty. No register is clocked by a change of ``scan_enable``.
+at 50% duty. No register is clocked by a change of ``scan_enable``. ``rst_n`` and ``presetn`` are held inactive from
+the first shift edge of a load to the last shift edge of its unload. The tester's drive and strobe times for each
+group are given in "Chaiya-TFP integration notes", section Scan and the tester.
 
 Cluster ports
 -------------
@@ -112,8 +114,9 @@ Cluster ports
      - in
      - 64
      - west
-     - the switch's full 64-bit time in nanoseconds, never decreasing. The cluster uses bits 36:10, and bits
-       63:37 and 9:0 are not used.
+     - the switch's full 64-bit time in nanoseconds, never decreasing. The cluster's time stamps count in
+       steps of 1,024 ns and are at most 27 bits wide, so it uses bits 36:10, and bits 63:37 and 9:0 are not
+       read.
    * - ``verdict_valid``
      - out
      - 1
@@ -133,7 +136,7 @@ Cluster ports
      - in
      -
      - south
-     - APB3, with ``paddr[1:0]`` not used
+     - APB3, with ``paddr[1:0]`` not read, since every access is one 32-bit word
    * - ``prdata[31:0]``, ``pready``, ``pslverr``
      - out
      -

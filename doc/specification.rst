@@ -581,17 +581,34 @@ take their input through the gates of groups 1 and 3, which are off outside ``sh
 a clock-gating check. The tester changes ``scan_enable`` only after ``scan_clk`` has been low for a full period. No
 register is clocked by a change of ``scan_enable``.
 
-In ``shift`` the SDC creates ``scan_clk_group0`` to ``scan_clk_group3`` at the group roots, and each group's scan
-ports are timed against its own clock. No scan chain crosses between groups, so the stagger needs no lockup latch.
-The group clocks are combinational, so their source latency follows the clock path alone and not the gate's enable
-latch. ``rst_n`` and ``presetn`` are timed against ``scan_clk_group1`` at its mean register arrival, because every
-asynchronous reset pin that they reach is clocked by group 1 in that mode. Each shift gate's latch and AND gate share
-one clock net, and hold repair does not run in ``shift``, so two ``HB4xp67_ASAP7_75t_R`` cells placed by the
-clock-structure script between each latch and its AND gate hold the 50 ps clock-gating hold at FF.
+In ``shift`` the SDC creates ``scan_clk_group0`` to ``scan_clk_group3`` at the group roots. The group clocks are
+combinational, so their source latency follows the clock path alone and not the gate's enable latch. The tester sees
+only ``scan_clk`` at its pin, and the group edges move by about 0.9 ns between FF and SS, so no port is timed against
+an on-chip arrival. Each group's scan ports, and the functional ports of its quarter, are timed against a virtual
+clock with the waveform of ``scan_clk`` at the pin, with the group's fixed drive and strobe times of "Chaiya-TFP
+integration notes", section Scan and the tester. No scan chain crosses between groups, so the stagger needs no
+lockup latch.
+
+The tester holds ``rst_n`` and ``presetn`` inactive from the first shift edge of a load to the last shift edge of its
+unload, and applies a reset in a test mode only with ``scan_enable`` low and ``scan_clk`` held low for a full period
+before and after it. The shift SDC sets both resets to 1 by case analysis, with that rule as its reason, and reset
+timing is checked in ``func``, through the synchronizers, and in ``capture``, where every group takes the same rising
+edge. The scan simulation and the testbench's shift runs assert the rule.
+
 Functional paths between groups are unused in ``shift``, because ``scan_enable`` selects the scan input. The ASAP7
 scan flop and clock gate keep an unconditional setup and hold check on D and ENA beside the conditional ones, so the
-shift SDC disables those data checks, with its reason, and keeps the SI checks timed. Hold repair runs only in
-``func`` and ``capture`` and never sees the stagger.
+shift SDC disables those data checks, with its reason, and keeps the SI checks timed. The partition's timing model
+keeps its functional inputs' checks, which stand for such D pins, so the shift SDC disables the model's checks from
+``clk`` to every input but ``scan_in``. In ``capture`` ``scan_enable`` is 0 and every scan flop takes D, so the capture
+SDC disables the unconditional SI checks and the model's checks on ``scan_in`` in the same way.
+
+Each shift gate's latch and AND gate share one clock net, so two ``HB4xp67_ASAP7_75t_R`` cells placed by the
+clock-structure script between each latch and its AND gate hold the 50 ps clock-gating hold at FF. All four gates
+carry a clock-gating check in ``shift`` and ``capture``. For groups 2 and 3, whose gate clock is the inverse from the
+NOR gate, the timer pairs the latch opening with the gate clock's fall a period early, so the SDC moves their hold
+check to the edge on which the latch opens. The stagger script fails when any gate's check is missing. Hold repair
+runs in ``func``, ``capture`` and ``shift`` in turn on the routed top, and setup is checked in every mode after it.
+The shift SDC leaves only SI, port and same-group paths timed, so the repair never sees the stagger.
 
 Resets
 ------

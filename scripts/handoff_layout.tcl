@@ -12,8 +12,6 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/$design.spef
 
 # abstract and netlist
+# The bloated obstruction covers the pins, as the top's router reads the partition's abstract.
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
-# windows in the bloated obstructions at the signal pins, at each pin layer's side and end-to-end spacing
-puts [exec python3 scripts/lef_pin_access.py $views/$design.lef --margin M3:0.018:0.031 --margin M4:0.024:0.04 \
-    --margin M5:0.024:0.04]
 write_verilog -remove_cells [find_physical_only_masters] $views/$design.v

@@ -37,6 +37,4 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name tfp_partition_$corner -cell_name tfp_partition $views/tfp_partition_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/tfp_partition.lef
-    # windows in the bloated obstructions at the pins, as in the routed partition's views
-    puts [exec python3 $::env(CLUSTER_ROOT)/scripts/lef_pin_access.py $views/tfp_partition.lef --margin M5:0.024:0.04]
 }

@@ -36,10 +36,10 @@ write_timing_model -library_name tfp_partition_$corner -cell_name tfp_partition 
 
 # the abstract and the netlist, once
 if { ![file exists $views/tfp_partition.lef] } {
+  # The bloated obstruction covers the pins too, and the router reaches a pin inside it. Windows cut at
+  # the pins at the narrow M5 spacing left every pin without an access point (DRT-0073), since the
+  # obstruction counts as wide metal, which needs 0.072 um.
   write_abstract_lef -bloat_occupied_layers $views/tfp_partition.lef
-  # The bloated obstruction covers the pins too. Windows at the M5 spacings, side and end to end, let
-  # the top's router reach them.
-  puts [exec python3 scripts/lef_pin_access.py $views/tfp_partition.lef --margin M5:0.024:0.04]
   write_verilog -remove_cells [find_physical_only_masters] $views/tfp_partition.v
 }
 

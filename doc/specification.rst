@@ -606,7 +606,11 @@ Each shift gate's latch and AND gate share one clock net, so two ``HB4xp67_ASAP7
 clock-structure script between each latch and its AND gate hold the 50 ps clock-gating hold at FF. All four gates
 carry a clock-gating check in ``shift`` and ``capture``. For groups 2 and 3, whose gate clock is the inverse from the
 NOR gate, the timer pairs the latch opening with the gate clock's fall a period early, so the SDC moves their hold
-check to the edge on which the latch opens. The stagger script fails when any gate's check is missing. Hold repair
+check to the edge on which the latch opens (a hold multicycle of -1). That edge is the right one: the latch and the
+AND gate take the same phase net, the latch opens when that net falls, and the AND gate's clock input falls on the
+same event, so a new enable reaches the AND gate only after that fall plus the latch and the two delay cells. The
+gating hold compares exactly these two arrivals, launch and capture on one edge, as the timer does unaided for
+groups 0 and 1. The stagger script fails when any gate's check is missing. Hold repair
 runs in ``func``, ``capture`` and ``shift`` in turn on the routed top, and setup is checked in every mode after it.
 The shift SDC leaves only SI, port and same-group paths timed, so the repair never sees the stagger.
 

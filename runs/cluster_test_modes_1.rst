@@ -141,3 +141,23 @@ and, with ``--pulse-reset``, fails only that one:
 
 The testbench's shift runs pass, and ``+test=shift +pulse_reset_in_shift`` ends in
 ``BENCH FAIL shift: reset asserted in scan shift (rst_n 0, presetn 1)``.
+
+C4: the partition's abstract
+----------------------------
+
+C4 was first placed and given its clock tree on the partition's current abstract, whose M5 obstruction has a window
+at each of the 329 signal pins, cut at the narrow M5 spacing (0.024 um at the sides, 0.04 um at the end). Global
+route then stopped in its pin access:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_partition_0/clk (tfp_partition).
+   [ERROR DRT-0073] No access point for u_partition_1/clk (tfp_partition).
+   Error: global_route.tcl, 121 DRT-0073
+
+The router names only the first pin without access in each of the two orientations. With the partitions' ``clk``
+disconnected it names ``dispatch_data[0]`` instead, and the error stayed with the power straps near the pin removed,
+with the clock nets' layer range lifted and with the column nets made signal nets. So no window gave access. The
+obstruction's slabs are wide metal, and M5's spacing table asks 0.072 um from metal wider than 0.025 um. C3 had
+routed to 0 markers with its pins inside an unbroken obstruction, so the abstract now keeps it unbroken, and C4 was
+placed again from its floorplan on that abstract. Pin access then passes for all 536 unique instance patterns.

@@ -14,9 +14,9 @@ CHECKS_CLUSTER_SPEF ?= $(CHECKS_CLUSTER_RESULTS)/6_final.spef
 # the partition's parasitics, with CORNER standing for slow or fast
 CHECKS_PARTITION_SPEF ?= $(CHECKS_PARTITION_VIEWS)/tfp_partition_CORNER.spef
 
-.PHONY: checks scan-sim-partition scan-sim-cluster four-state flat-timing checks-partition checks-cluster ir-maps
+.PHONY: checks scan-sim-partition scan-sim-cluster four-state flat-timing checks-partition checks-cluster ir-maps stagger-routed
 
-checks: four-state scan-sim-partition checks-partition scan-sim-cluster checks-cluster flat-timing
+checks: four-state scan-sim-partition checks-partition scan-sim-cluster checks-cluster flat-timing stagger-routed
 
 # scan shift, capture and unload through every chain of the final netlists
 scan-sim-partition:
@@ -74,3 +74,7 @@ checks-cluster:
 ir-maps:
 	$(CHECKS_PYTHON) scripts/ir_map.py build/signoff/tfp_cluster/ir/VDD.voltage.csv doc/images/cluster_ir_func.png --scale-mv 14
 	$(CHECKS_PYTHON) scripts/ir_map.py build/signoff/tfp_cluster_shift/ir/VDD.voltage.csv doc/images/cluster_ir_shift.png --scale-mv 14
+
+# the stagger gaps and the shift gates' gating checks on the routed top with its own parasitics
+stagger-routed:
+	$(MAKE) cluster-stagger CLUSTER_STAGGER_ODB=$(CURDIR)/$(CHECKS_CLUSTER_ODB) CLUSTER_STAGGER_SPEF=$(CURDIR)/$(CHECKS_CLUSTER_SPEF)

@@ -85,17 +85,18 @@ cluster-route-probe:
 	  openroad -no_init -no_splash -threads 8 -exit scripts/route_probe.tcl | tee $(CLUSTER_BUILD)/probe/probe.log; \
 	  exit $${PIPESTATUS[0]}
 
-# Hold repair on the routed top in func, capture and shift in turn, each with the routes' own parasitics
-# and a route of the nets it touches, then setup and hold in every mode. The routed database before it is
+# Hold repair on the routed top in func, capture and shift in turn, each with the routes' own parasitics,
+# one route of every net that the repairs touched, then setup and hold in every mode. The routed database before it is
 # kept as 5_route_routed.odb, and a second run starts from that.
 CLUSTER_ECO_MODES := func capture shift
 cluster-eco:
 	test -f $(CLUSTER_RESULTS)/5_route_routed.odb || cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_RESULTS)/5_route_routed.odb
 	cp $(CLUSTER_RESULTS)/5_route_routed.odb $(CLUSTER_RESULTS)/5_route.odb
+	$(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CLUSTER_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract)
 	for mode in $(CLUSTER_ECO_MODES); do \
-	  $(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CLUSTER_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$mode) || exit 1; \
-	  $(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CLUSTER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_$$mode ECO_MODE=$$mode NUM_CORES=10) || exit 1; \
+	  $(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CLUSTER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_$$mode ECO_MODE=$$mode) || exit 1; \
 	done
+	$(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CLUSTER_FLOW)/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route NUM_CORES=12)
 	$(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CLUSTER_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract)
 	for mode in $(CLUSTER_ECO_MODES); do \
 	  $(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CLUSTER_FLOW)/eco_check.tcl RUN_LOG_NAME_STEM=5_7_eco_check_$$mode ECO_MODE=$$mode) || exit 1; \

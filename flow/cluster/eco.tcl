@@ -1,10 +1,15 @@
-# Slew and hold repair on the routed top, one mode a session (ECO_MODE). Global-route parasitics put the
-# clock about 40 ps later than the extracted routes do, so a few input ports that met hold at global route
-# miss it once routed, and a few input buffers drive routes longer than estimated. Hold paths of shift and
-# capture are seen in no other mode. Each session repairs with the extracted parasitics, places only the
-# new cells, and routes again the nets that they touch.
+# Slew and hold repair on the routed top, one mode a session (ECO_MODE), before one route of everything it
+# touched (eco_route.tcl). Global-route parasitics put the clock about 40 ps later than the extracted routes
+# do, so a few input ports that met hold at global route miss it once routed, and a few input buffers drive
+# routes longer than estimated. Hold paths of shift and capture are seen in no other mode. Each session
+# reads the routes' extracted parasitics, places only the new cells, and removes the wires of the nets that
+# they touch, so that the route after the last mode takes them all. A detailed route after each mode
+# would check the whole top three times.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# The design is loaded without constraints, since the mode's own file must not be read on top of the
+# functional one, whose case analysis and exceptions would stay in force.
+close [open $::env(RESULTS_DIR)/5_eco_unconstrained.sdc w]
+load_design 5_route.odb 5_eco_unconstrained.sdc
 source flow/common/summary.tcl
 source flow/common/layout_report.tcl
 
@@ -24,10 +29,9 @@ set setup_before [worst_slack -corner slow -max]
 # the cells before the repair stay where they are
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getPlacementStatus]
+    dict set before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
 }
 remove_fillers
-global_route -start_incremental
 # Slew and capacitance first, once: a few input buffers drive routes longer than global route had them.
 if {$mode eq "func"} {
     repair_design -slew_margin $::env(SLEW_MARGIN)
@@ -36,24 +40,29 @@ unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(CLUSTER_ECO_HOLD_MARGIN_PS) -verbose
 set_dont_use $::env(HOLD_CELLS)
 
-set added {}
+set changed {}
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
-        lappend added $inst
-    } elseif {![$inst isFixed]} {
+        lappend changed $inst
+        continue
+    }
+    if {[lindex [dict get $before [$inst getName]] 1] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+    if {![$inst isFixed]} {
         $inst setPlacementStatus LOCKED
     }
 }
 detailed_placement
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} {
-        $inst setPlacementStatus [dict get $before [$inst getName]]
+        $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 0]
     }
 }
 
-# the wires of every net that a new cell touches are routed again
+# the wires of every net on a new or resized cell are routed again after the last mode
 set touched 0
-foreach inst $added {
+foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL"} {
@@ -62,17 +71,6 @@ foreach inst $added {
         }
     }
 }
-global_route -end_incremental
-utl::info FLW 980 [format "hold ECO in %s: %d cells added, %d nets to route again; hold %.1f ps at the fast corner before" \
-    $mode [llength $added] $touched $hold_before]
-
-if {[llength $added]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc_$mode.rpt -droute_end_iter 64 -verbose 1
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-utl::info FLW 981 [format "hold ECO in %s: before it, setup %.1f ps at the slow corner; the check after the last mode reports both" \
-    $mode $setup_before]
+utl::info FLW 980 [format "hold ECO in %s: %d cells new or resized, %d wires removed; before it, hold %.1f ps at FF and setup %.1f ps at SS" \
+    $mode [llength $changed] $touched $hold_before $setup_before]
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,7 +1,10 @@
 # Setup and hold of one mode (ECO_MODE) on the repaired top, with its extracted routes, after the hold
 # repair of every mode. The stage fails on a negative slack.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# The design is loaded without constraints, since the mode's own file must not be read on top of the
+# functional one, whose case analysis and exceptions would stay in force.
+close [open $::env(RESULTS_DIR)/5_eco_unconstrained.sdc w]
+load_design 5_route.odb 5_eco_unconstrained.sdc
 
 set mode $::env(ECO_MODE)
 set ::clock_tree_built 1

@@ -116,10 +116,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells { */fakeram7_64x256 */fa
 # The tester's clock at the shift gates and the test multiplexers, past its last buffer and, for groups
 # 2 and 3, past the inverting NOR. The clock checks hold it to 60 ps at the typical corner.
 if { $mode == "shift" } {
-  set net [get_nets -of_objects [get_ports scan_clk]]
+  set net [get_nets scan_clk]
   while { 1 } {
     set loads [get_pins -of_objects $net -filter "direction == input"]
-    if { [llength $loads] != 1 || ![get_property [get_cells -of_objects $loads] is_buffer] } {
+    if { [llength $loads] != 1 || ![string match BUF* [get_property [get_cells -of_objects $loads] ref_name]] } {
       break
     }
     set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction == output"]]

@@ -192,7 +192,7 @@ append text " carry chain k of ``u_partition_p``."
 append text [format " The top's own %d chains of %d to %d flops take bits %d to %d." \
   [llength $top_lengths] [tcl::mathfunc::min {*}$top_lengths] [tcl::mathfunc::max {*}$top_lengths] \
   [lindex $top_bits end] [lindex $top_bits 0]]
-append text " A chain's group is its stagger group in ``shift``, and its ports are timed against that group's clock."
+append text " A chain's group is its stagger group in ``shift``, and its ports are driven and strobed at that group's tester times (\"Chaiya-TFP integration notes\", section Scan and the tester)."
 append text " The domain is the clock domain of the chain's first flop in ``func``."
 set line ""
 foreach word [split $text] {

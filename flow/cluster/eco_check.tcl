@@ -19,7 +19,7 @@ set out [open $report w]
 set failed 0
 foreach corner $::env(CORNERS) {
     foreach {kind min_max} {setup -max hold -min} {
-        set slack [expr {[worst_slack -corner $corner $min_max] * 1e12}]
+        set slack [worst_slack -corner $corner $min_max]
         puts $out [format "%-8s %-5s %-5s %8.1f ps" $mode $corner $kind $slack]
         if {$slack < 0} {
             incr failed

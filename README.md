@@ -10,18 +10,18 @@ built in ASAP7 at 900 MHz as a top level, `tfp_cluster`, holding eight identical
 ![routed cluster top](doc/images/cluster_routed.png)
 
 **Status: not signed off.** The partition is routed to GDS with its views, and its full `signoff run` with
-`--record` gives SIGNOFF PASS (P5), and so does that of its shift variant (SIGNOFF PASS tfp_partition_shift,
-28 checks passed). The top is routed to GDS with no router marker and no antenna violation (C3), with
-the clock distribution built by script: the flat timing script on both levels' routed netlists measures core clock
-insertion at 485.7 ps and skew at 89.2 ps at SS, and the stagger script passes at SS and FF. The top's full
-`signoff run` of both variants was started on the routed top, and every check but DRC (463 windows of the top's GDS,
-still running when the session ended), levels, goals and record finished. Every item that fails is in
-`signoff/pending` with its figure and cause: setup from `rst_n` and hold at group 2's scan ports in `shift`, hold
-at scan ports in `capture`, slew at 11 input buffers, the
-unbuffered `scan_clk`, the supply pins of the swapped delay-line stages, unlisted latches and unread inputs, the
-previous partition abstract in the top's database, and the shift workload on the final netlist. A scripted repair
-stage for slew and hold on the routed top (`make cluster-eco`) ran its repair, and its route of the 60 touched nets
-did not finish in the session (the kernel killed it beside the sign-off runs), so no repaired database exists yet.
+`--record` gives SIGNOFF PASS for both of its variants (P5). The top is being rebuilt as C4 with every fix of the
+test-mode review (design review, U1 to U7): the test-mode constraints time the scan ports against virtual copies of
+`scan_clk` at the tester's fixed drive and strobe times, hold both resets static in `shift`, drop the partition
+model's functional checks in `shift` and the SI checks in `capture`, and check the gating hold of all four shift
+gates; `scan_clk` has a trunk of three buffers; every port has a buffer; the top's chains are cut at even lengths;
+the repair stage repairs hold in every mode. On C3's database those constraints already pass `shift` at every corner
+(setup +1.256 ns, hold +2.4 ps at FF) and leave one `capture` hold miss of 5.5 ps for the repair stage
+(`runs/cluster_test_modes_1.rst`). C4 is placed, its clock tree built and globally routed with no overflow (setup
++1.0 ps, hold +10.0 ps, stagger gaps 597.6 ps at SS and 559.6 ps at FF); its detailed route, repair stage and
+sign-off runs follow. Every open item is in `signoff/pending` with its figure and cause. One of them is a locked
+limit that misstates the requirement: the port budget of 0 to 30% of the period from the mean clock arrival cannot
+hold for scan ports that a tester drives at fixed times in `shift`.
 
 **RTL freeze.** The RTL is frozen from commit ea733b8. A later change to `rtl/` needs a reason from a report, a
 review or a failing test, named in its commit message. Coverage runs in CI. No RTL changed after the freeze: the

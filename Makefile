@@ -46,12 +46,18 @@ ci: ci-function ci-flow
 # Both levels from a clean checkout to GDS and views, then the full sign-off of each level and its shift
 # variant, then the project's own checks. Every run is made even when one before it fails, so that one
 # pass lists every miss, and the target fails if any of them did.
-# Each stage's wall time goes to build/signoff_times.log.
+# Each stage's wall time goes to build/signoff_times.log. A run cut off resumes at a stage with
+# SIGNOFF_FROM=stage, which skips the stages before it and takes their results from build/.
 SIGNOFF_STAGES = partition-final partition-views cluster-place cluster-cts cluster-grt cluster-route cluster-eco \
   cluster-final views signoff-runs
+SIGNOFF_FROM ?= $(firstword $(SIGNOFF_STAGES))
 signoff:
 	mkdir -p build
+	test -n "$(filter $(SIGNOFF_FROM),$(SIGNOFF_STAGES))" || { echo "SIGNOFF_FROM: no stage $(SIGNOFF_FROM)"; exit 1; }
+	started=0; \
 	for stage in $(SIGNOFF_STAGES); do \
+	  test $$stage = $(SIGNOFF_FROM) && started=1; \
+	  test $$started -eq 1 || { echo "$$stage skipped, resuming at $(SIGNOFF_FROM)" | tee -a build/signoff_times.log; continue; }; \
 	  start=$$(date +%s); $(MAKE) $$stage; status=$$?; \
 	  echo "$$stage $$(( $$(date +%s) - start )) s, exit $$status" | tee -a build/signoff_times.log; \
 	  test $$status -eq 0 || test $$stage = signoff-runs || exit $$status; \

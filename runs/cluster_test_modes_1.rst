@@ -161,3 +161,15 @@ with the clock nets' layer range lifted and with the column nets made signal net
 obstruction's slabs are wide metal, and M5's spacing table asks 0.072 um from metal wider than 0.025 um. C3 had
 routed to 0 markers with its pins inside an unbroken obstruction, so the abstract now keeps it unbroken, and C4 was
 placed again from its floorplan on that abstract. Pin access then passes for all 536 unique instance patterns.
+
+C4's first build, lost
+----------------------
+
+C4's first build reached detailed route on that abstract, with these stage times on this machine: partition views
+2 min 48 s, placement 27 min 33 s (global placement 19 min), clock tree about 8 min, global route 18 min 57 s (pin
+access 6 min). Global route gave 0 overflow, setup +1.0 ps and hold +10.0 ps; the partitions' ``clk`` pins lay at
+311.8 to 328.8 ps at SS; the stagger gaps on the tree's database with placement parasitics were 597.6 ps at SS and
+559.6 ps at FF at least, and the gating hold of all four shift gates about 29 ps at FF. The ``scan_clk`` trunk ran
+169.8 um to its six loads, and 38 ports were buffered after the scan stitching. The router's first iteration left
+15,158 markers (C3: 15,842). The machine was replaced during the detailed route, and build/ went with it, so C4 has
+no routed database from that build. The build was started again from a clean build/ by ``make signoff`` (below).

@@ -46,6 +46,8 @@ ci: ci-function ci-flow
 # Both levels from a clean checkout to GDS and views, then the full sign-off of each level and its shift
 # variant, then the project's own checks. Every run is made even when one before it fails, so that one
 # pass lists every miss, and the target fails if any of them did.
+# Each stage is a make of its own, which chooses the partition's views and netlist from what build/ holds
+# when it starts; the values chosen here, before the partition is routed, are not passed on to it.
 # Each stage's wall time goes to build/signoff_times.log. A run cut off resumes at a stage with
 # SIGNOFF_FROM=stage, which skips the stages before it and takes their results from build/.
 SIGNOFF_STAGES = partition-final partition-views cluster-place cluster-cts cluster-grt cluster-route cluster-eco \
@@ -58,7 +60,7 @@ signoff:
 	for stage in $(SIGNOFF_STAGES); do \
 	  test $$stage = $(SIGNOFF_FROM) && started=1; \
 	  test $$started -eq 1 || { echo "$$stage skipped, resuming at $(SIGNOFF_FROM)" | tee -a build/signoff_times.log; continue; }; \
-	  start=$$(date +%s); $(MAKE) $$stage; status=$$?; \
+	  start=$$(date +%s); env -u CLUSTER_VIEWS -u CLUSTER_PARTITION_NETLIST $(MAKE) $$stage; status=$$?; \
 	  echo "$$stage $$(( $$(date +%s) - start )) s, exit $$status" | tee -a build/signoff_times.log; \
 	  test $$status -eq 0 || test $$stage = signoff-runs || exit $$status; \
 	done

@@ -49,7 +49,11 @@ $(CLUSTER_BUILD)/die.mk: $(CLUSTER_VIEWS)/tfp_partition.lef $(CLUSTER_FLOW)/die.
 	mkdir -p $(CLUSTER_BUILD)
 	tclsh $(CLUSTER_FLOW)/die.tcl $< $@
 
+# The top is built on the routed partition's views once they exist: the early views from its placed
+# database have no clock tree (1.3 pF on clk) and would set the top's clock structure wrong.
 cluster-synth: $(CLUSTER_BUILD)/die.mk
+	test "$(CLUSTER_VIEWS)" = "$(PARTITION_VIEWS)" || test ! -f $(PARTITION_VIEWS)/tfp_partition_fast.lib || \
+	  { echo "cluster-synth: the routed partition's views exist, but CLUSTER_VIEWS is $(CLUSTER_VIEWS)"; exit 1; }
 	$(call orfs,cluster,$(CLUSTER_CONFIG),synth,$(ASAP7_DONT_USE_SYNTH))
 
 cluster-floorplan: cluster-synth

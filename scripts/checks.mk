@@ -14,9 +14,10 @@ CHECKS_CLUSTER_SPEF ?= $(CHECKS_CLUSTER_RESULTS)/6_final.spef
 # the partition's parasitics, with CORNER standing for slow or fast
 CHECKS_PARTITION_SPEF ?= $(CHECKS_PARTITION_VIEWS)/tfp_partition_CORNER.spef
 
-.PHONY: checks scan-sim-partition scan-sim-cluster four-state flat-timing checks-partition checks-cluster ir-maps stagger-routed
+.PHONY: checks scan-sim-partition scan-sim-cluster four-state flat-timing checks-partition checks-cluster ir-table ir-doc \
+  stagger-routed
 
-checks: four-state scan-sim-partition checks-partition scan-sim-cluster checks-cluster flat-timing stagger-routed
+checks: four-state scan-sim-partition checks-partition scan-sim-cluster checks-cluster flat-timing stagger-routed ir-table
 
 # scan shift, capture and unload through every chain of the final netlists
 scan-sim-partition:
@@ -69,11 +70,22 @@ checks-cluster:
 	CHECK_DB=$(CHECKS_CLUSTER_ODB) CHECK_PARTITION_DB=$(CHECKS_PARTITION_ODB) $(CHECKS_OPENROAD) scripts/check_final.tcl \
 	  | tee build/checks/cluster_final.log; exit $${PIPESTATUS[0]}
 
-# IR drop maps of the top's VDD in each mode, from the last full sign-off runs, on one scale (the
-# specification's 2.0% of 0.7 V)
-ir-maps:
-	$(CHECKS_PYTHON) scripts/ir_map.py build/signoff/tfp_cluster/ir/VDD.voltage.csv doc/images/cluster_ir_func.png --scale-mv 14
-	$(CHECKS_PYTHON) scripts/ir_map.py build/signoff/tfp_cluster_shift/ir/VDD.voltage.csv doc/images/cluster_ir_shift.png --scale-mv 14
+# each rail's drop over both levels in func and shift, from the last full sign-off runs, against the
+# specification's 3%
+CHECKS_SIGNOFF ?= build/signoff
+ir-table:
+	mkdir -p build/checks
+	$(CHECKS_PYTHON) scripts/ir_table.py --out build/checks/ir_table.rst \
+	  --func-partition $(CHECKS_SIGNOFF)/tfp_partition/report.json --func-cluster $(CHECKS_SIGNOFF)/tfp_cluster/report.json \
+	  --shift-partition $(CHECKS_SIGNOFF)/tfp_partition_shift/report.json \
+	  --shift-cluster $(CHECKS_SIGNOFF)/tfp_cluster_shift/report.json --run "$(IR_RUN)"
+
+# the committed IR table and the maps of the top's VDD in each mode, on one scale (the specification's
+# 2.0% of 0.7 V), from the same runs; IR_RUN names them
+ir-doc: ir-table
+	cp build/checks/ir_table.rst doc/ir_table.rst
+	$(CHECKS_PYTHON) scripts/ir_map.py $(CHECKS_SIGNOFF)/tfp_cluster/ir/VDD.voltage.csv doc/images/cluster_ir_func.png --scale-mv 14
+	$(CHECKS_PYTHON) scripts/ir_map.py $(CHECKS_SIGNOFF)/tfp_cluster_shift/ir/VDD.voltage.csv doc/images/cluster_ir_shift.png --scale-mv 14
 
 # the stagger gaps and the shift gates' gating checks on the routed top with its own parasitics
 stagger-routed:

@@ -28,6 +28,12 @@ checkout), on this machine's 15 cores. Each stage's wall time is from build/sign
    * - ``cluster-grt``
      - 580 s
      - 0595786
+   * - ``cluster-route``
+     - 4,189 s
+     - 0595786
+   * - ``cluster-eco`` (stopped: see below)
+     - about 7,200 s to its checks
+     - 0595786
 
 The partition repeats P5
 ------------------------
@@ -75,3 +81,57 @@ At the tree and global route
 
 Global route has no overflow, and its slack equals that of C4's first build (setup +1.0 ps, hold +10.0 ps), so
 this is C4 again from the same inputs.
+
+Detailed route
+--------------
+
+The detailed route (12 threads) ended clean after seven iterations in 70 minutes, against 2 h 20 min for C3:
+
+.. code-block:: text
+
+   markers after each iteration: 12232 3848 3747 300 99 3 0
+   Total wire length = 636796 um.
+   Total number of vias = 367773.
+   [INFO ANT-0002] Found 0 net violations.
+
+The repair stage on C4
+----------------------
+
+The three repair sessions ran in three minutes:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 29 buffers in 36 nets.
+   [INFO FLW-0980] hold ECO in func: 40 cells new or resized, 40 wires removed; before it, hold -5.2 ps at FF and setup 7.2 ps at SS
+   [INFO FLW-0980] hold ECO in capture: 35 cells new or resized, 35 wires removed; before it, hold -5.6 ps at FF and setup 1524.4 ps at SS
+   [INFO FLW-0980] hold ECO in shift: 1 cells new or resized, 1 wires removed; before it, hold 0.8 ps at FF and setup 1032.9 ps at SS
+
+Its route then took 151 nets without wires. In its third iteration the router stopped on a pin that no repair had
+touched:
+
+.. code-block:: text
+
+   [INFO FLW-0983] hold ECO route: 151 nets without wires
+   markers after each iteration: 643 337
+   [ERROR DRT-1231] Pin u_stream_hash/g_entry\[14\].u_key_high/q\[21\]$_SDFF_PN0_/D does not have access point
+   [WARNING FLW-0984] hold ECO route: u_stream_hash/g_entry\[14\].u_key_high/q\[21\]$_SDFF_PN0_/D has no access point, its net u_stream_hash/g_entry\[14\].u_key_high/_032_ is routed again
+
+The stage's script freed that net and ran the route again in the same session. The failed route had left the
+database without the wires of the nets it held, so the second route started from 12,160 markers and routed the
+whole top again. It came down to 337 markers in six iterations and stayed there to the 64th:
+
+.. code-block:: text
+
+   markers after each iteration: 12160 3853 3614 612 371 341 337 337 ... 337
+     307 Metal Spacing, 18 Lef58EolKeepOut, 6 Short, 4 Lef58SpacingEndOfLine, 2 Lef58CutSpacingTable
+     289 on M2, 38 on M1, 8 on M3, 2 on V3; 237 of them against VDD or VSS
+
+The incremental route of the first try also stood at 337 after its second iteration, which points at the
+repaired placement or at shapes that neither route could change, not at the second route's start; the cause is not
+yet found. The stage's route now runs one session an attempt: a route that stops on a pin without access point
+names it and ends, and the next attempt starts again from the repaired database with that pin's net freed, so the
+other wires stay. A route that ends with markers now fails the stage. That version has not yet run.
+
+The repair stage's database was set aside, and the last stage was run on the detailed route without the repair
+stage, so that the other sign-off checks of C4 could run in this session. On that database the repair stage's
+findings stand unmended: hold -5.2 ps at FF in ``func``, -5.6 ps in ``capture``, and 37 slew violations.

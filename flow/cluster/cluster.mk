@@ -90,7 +90,9 @@ cluster-route-probe:
 	  exit $${PIPESTATUS[0]}
 
 # Hold repair on the routed top in func, capture and shift in turn, each with the routes' own parasitics,
-# one route of every net that the repairs touched, then setup and hold in every mode. The routed database before it is
+# one route of every net that the repairs touched, then setup and hold in every mode. A route that stops on
+# a pin without access point names it, and the next attempt starts again from the repaired database with
+# that pin's net freed too. The routed database before it is
 # kept as 5_route_routed.odb, and a second run starts from that.
 CLUSTER_ECO_MODES := func capture shift
 cluster-eco:
@@ -100,7 +102,14 @@ cluster-eco:
 	for mode in $(CLUSTER_ECO_MODES); do \
 	  $(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CLUSTER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_$$mode ECO_MODE=$$mode) || exit 1; \
 	done
-	$(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CLUSTER_FLOW)/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route NUM_CORES=12)
+	rm -f $(CLUSTER_RESULTS)/5_eco_free_pins.txt
+	cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_RESULTS)/5_route_repaired.odb
+	for attempt in 1 2 3 4 5 6; do \
+	  cp $(CLUSTER_RESULTS)/5_route_repaired.odb $(CLUSTER_RESULTS)/5_route.odb; \
+	  $(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CLUSTER_FLOW)/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=5_6_eco_route_$$attempt NUM_CORES=12 ECO_FREE_PINS=$(CLUSTER_RESULTS)/5_eco_free_pins.txt) && break; \
+	  test $$attempt -lt 6 && test $$(cat $(CLUSTER_RESULTS)/5_eco_free_pins.txt 2>/dev/null | wc -l) -eq $$attempt || exit 1; \
+	done
 	$(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CLUSTER_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract)
 	for mode in $(CLUSTER_ECO_MODES); do \
 	  $(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CLUSTER_FLOW)/eco_check.tcl RUN_LOG_NAME_STEM=5_7_eco_check_$$mode ECO_MODE=$$mode) || exit 1; \

@@ -22,28 +22,46 @@ proc eco_global_route { block } {
     global_route -end_incremental
     return $open
 }
-utl::info FLW 983 "hold ECO route: [eco_global_route $block] nets without wires"
-
 # The router can stop on a pin without an access point (DRT-1231) on a net that no repair touched, beside the
-# new cells. That net's wires are then removed too and the route is run again, at most five times.
-for {set round 1} {1} {incr round} {
-    # The Tcl error carries only the message's number, so the router's lines are kept as they are printed.
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set lines [utl::teeStringEnd]
-    if {!$failed} {
-        break
+# new cells. A failed route leaves the database's other wires removed, so the session then only names the pin
+# in ECO_FREE_PINS and stops, and make runs the route again in a new session from the repaired database, with
+# the wires of every net so named removed first.
+set free_pins $::env(ECO_FREE_PINS)
+set freed 0
+if {[file exists $free_pins]} {
+    set stream [open $free_pins]
+    foreach pin_name [split [string trim [read $stream]] "\n"] {
+        set iterm [$block findITerm $pin_name]
+        if {$iterm == "NULL" || [set net [$iterm getNet]] == "NULL"} {
+            utl::error FLW 985 "hold ECO route: no pin $pin_name on a net"
+        }
+        if {[$net getWire] != "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr freed
+        }
     }
-    if {$round > 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $lines -> pin_name]} {
-        error "hold ECO route: $message"
+    close $stream
+}
+utl::info FLW 983 "hold ECO route: $freed nets freed at pins without access, [eco_global_route $block] nets without wires"
+
+# The Tcl error carries only the message's number, so the router's lines are kept as they are printed.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+set lines [utl::teeStringEnd]
+if {$failed} {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $lines -> pin_name]} {
+        set stream [open $free_pins a]
+        puts $stream $pin_name
+        close $stream
+        utl::warn FLW 984 "hold ECO route: $pin_name has no access point; its net is freed in the next session"
     }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm == "NULL" || [set net [$iterm getNet]] == "NULL" || [$net getWire] == "NULL"} {
-        error "hold ECO route: $message, and no routed net to free at $pin_name"
-    }
-    utl::warn FLW 984 "hold ECO route: $pin_name has no access point, its net [$net getName] is routed again"
-    odb::dbWire_destroy [$net getWire]
-    eco_global_route $block
+    error "hold ECO route: $message"
+}
+# the route must end clean: a marker left here fails the stage, not only the sign-off
+set markers [detailed_route_num_drvs]
+if {$markers > 0} {
+    orfs_write_db $::env(RESULTS_DIR)/5_eco_route_markers.odb
+    utl::error FLW 986 "hold ECO route: $markers router markers left"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

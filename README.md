@@ -10,18 +10,18 @@ built in ASAP7 at 900 MHz as a top level, `tfp_cluster`, holding eight identical
 ![routed cluster top](doc/images/cluster_routed.png)
 
 **Status: not signed off.** The partition is routed to GDS with its views, and its full `signoff run` with
-`--record` gives SIGNOFF PASS for both of its variants (P5). The top is being rebuilt as C4 with every fix of the
-test-mode review (design review, U1 to U7): the test-mode constraints time the scan ports against virtual copies of
-`scan_clk` at the tester's fixed drive and strobe times, hold both resets static in `shift`, drop the partition
-model's functional checks in `shift` and the SI checks in `capture`, and check the gating hold of all four shift
-gates; `scan_clk` has a trunk of three buffers; every port has a buffer; the top's chains are cut at even lengths;
-the repair stage repairs hold in every mode. On C3's database those constraints already pass `shift` at every corner
-(setup +1.256 ns, hold +2.4 ps at FF) and leave one `capture` hold miss of 5.5 ps for the repair stage
-(`runs/cluster_test_modes_1.rst`). C4 is placed, its clock tree built and globally routed with no overflow (setup
-+1.0 ps, hold +10.0 ps, stagger gaps 597.6 ps at SS and 559.6 ps at FF); its detailed route, repair stage and
-sign-off runs follow. Every open item is in `signoff/pending` with its figure and cause. One of them is a locked
-limit that misstates the requirement: the port budget of 0 to 30% of the period from the mean clock arrival cannot
-hold for scan ports that a tester drives at fixed times in `shift`.
+`--record` gives SIGNOFF PASS for both of its variants, on P5 and again on the clean rebuild S1, with the same
+figures. The top C4 carries every fix of the test-mode review (design review, U1 to U7): the test-mode constraints
+time the scan ports against virtual copies of `scan_clk` at the tester's fixed drive and strobe times, hold both
+resets static in `shift`, drop the partition model's functional checks in `shift` and the SI checks in `capture`,
+and check the gating hold of all four shift gates; `scan_clk` has a trunk of three buffers; every port has a
+buffer; the top's chains are cut at even lengths. In S1 (`runs/signoff_full_1.rst`) C4 was built from an empty
+`build/` and detailed-routed to 0 markers in 70 minutes (global route: no overflow, setup +1.0 ps, hold +10.0 ps).
+Its repair stage found hold misses of 5.2 ps (`func`) and 5.6 ps (`capture`) at FF and 37 slew violations and
+inserted 76 cells, but the route of those repairs ended with 337 markers, so the final database is the route
+without them, and the top's sign-off runs on it are in progress. Every open item is in `signoff/pending` with its
+figure and cause. One of them is a locked limit that misstates the requirement: the port budget of 0 to 30% of the
+period from the mean clock arrival cannot hold for scan ports that a tester drives at fixed times in `shift`.
 
 **RTL freeze.** The RTL is frozen from commit ea733b8. A later change to `rtl/` needs a reason from a report, a
 review or a failing test, named in its commit message. Coverage runs in CI. No RTL changed after the freeze: the

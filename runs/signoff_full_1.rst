@@ -127,8 +127,12 @@ whole top again. It came down to 337 markers in six iterations and stayed there 
      289 on M2, 38 on M1, 8 on M3, 2 on V3; 237 of them against VDD or VSS
 
 The incremental route of the first try also stood at 337 after its second iteration, which points at the
-repaired placement or at shapes that neither route could change, not at the second route's start; the cause is not
-yet found. The stage's route now runs one session an attempt: a route that stops on a pin without access point
+repaired placement or at shapes that neither route could change, not at the second route's start. The nets with the
+most markers lie around the slew buffers of the ``func`` session (``u_reorder/net7336`` with 10 markers is driven by
+the new ``wire12221``, a ``BUFx4f``; ``net9755`` by ``load_slew12240``; ``u_stream_hash/net8837`` and ``net8696`` by
+``load_slew12217`` and ``load_slew12215``, a ``BUFx12f`` and a ``BUFx24``), and include nets of unchanged cells
+beside them (``u_stream_hash/_01178_``). So the markers most likely come from where the repair placed its large
+buffers among locked neighbours, but that is not yet shown. The stage's route now runs one session an attempt: a route that stops on a pin without access point
 names it and ends, and the next attempt starts again from the repaired database with that pin's net freed, so the
 other wires stay. A route that ends with markers now fails the stage. That version has not yet run.
 

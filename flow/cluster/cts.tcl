@@ -45,8 +45,12 @@ foreach line {1 3} {
     }
     foreach stage [lsort -integer -index 0 $stages] {
         set inst [lindex $stage 1]
+        # global_connect leaves a dont_touch cell alone, so the new master's supply pins are tied here
         $inst setDoNotTouch 0
         $inst swapMaster $line_master
+        foreach supply {VDD VSS} {
+            [$inst findITerm $supply] connect [$block findNet $supply]
+        }
         $inst setDoNotTouch 1
     }
     set last [lindex [lsort -integer -index 0 $stages] end 1]
@@ -221,7 +225,7 @@ set tree_names [join [lmap net $tree_nets {$net getName}] " "]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_names]
 utl::info FLW 952 "tree builder nets: $tree_names"
 
-# Swapped masters keep no supply connection, so the supply pins are tied again.
+# every other cell moved or added here on both rails
 global_connect
 
 # legalise the moved and new cells, then hold the structure in place

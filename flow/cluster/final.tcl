@@ -26,6 +26,23 @@ utl::info FLW 971 "$renamed port nets take their port's name"
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# every cell that a script added or swapped on both rails, and each rail in one piece
+# Every cell on both rails: the global connection again, since the tree's repair, the fill and the decaps
+# add cells after the last one (624,444 supply pins of C4's route were on no net before it). It leaves
+# dont_touch cells alone, and the delay-line stages swapped before the tree are dont_touch: a database built
+# before the tree stage tied their supplies (C4 has 60 such pins) gets them tied here, as that stage now does.
+global_connect
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isDoNotTouch]} {
+        continue
+    }
+    foreach supply {VDD VSS} {
+        set iterm [$inst findITerm $supply]
+        if {$iterm != "NULL" && [$iterm getNet] == "NULL"} {
+            $inst setDoNotTouch 0
+            $iterm connect [[ord::get_db_block] findNet $supply]
+            $inst setDoNotTouch 1
+        }
+    }
+}
 source flow/common/supply_check.tcl
 utl::info FLW 972 "supply pins: every one on its net"

@@ -34,6 +34,9 @@ checkout), on this machine's 15 cores. Each stage's wall time is from build/sign
    * - ``cluster-eco`` (stopped: see below)
      - about 7,200 s to its checks
      - 0595786
+   * - ``cluster-final`` on the route without the repair stage
+     - 681 s
+     - 6d3c4a1 (supplies tied in the last stage)
 
 The partition repeats P5
 ------------------------
@@ -139,3 +142,27 @@ other wires stay. A route that ends with markers now fails the stage. That versi
 The repair stage's database was set aside, and the last stage was run on the detailed route without the repair
 stage, so that the other sign-off checks of C4 could run in this session. On that database the repair stage's
 findings stand unmended: hold -5.2 ps at FF in ``func``, -5.6 ps in ``capture``, and 37 slew violations.
+
+The last stage on the route
+---------------------------
+
+The last stage's own supply check first stopped on 624,444 supply pins on no net: the hold buffers of the tree's
+repair, the fill and the decaps are added after the last global connection. With ``global_connect`` in the last
+stage it stopped on 60, the pins of the 30 delay-line stages that the tree stage swaps to SLVT: ``global_connect``
+leaves ``dont_touch`` cells alone. The tree stage now ties them when it swaps them, and the last stage ties any
+``dont_touch`` cell left, so C4's database, built before that change, gets them there. Then:
+
+.. code-block:: text
+
+   [INFO FLW-0972] supply pins: every one on its net
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   [INFO PSM-0040] All shapes on net VSS are connected.
+   setup slow: worst 7.2 ps, total 0.0 ps
+   hold fast: worst -5.4 ps, total -5.8 ps
+   slow flat: insertion 381.1 to 472.1 ps, skew 90.9 ps
+   fast flat: insertion 221.7 to 268.1 ps, skew 46.5 ps
+   hold buffers: 1641 cells, 167.5 um2, 3.77% of 4438.2 um2 standard-cell area
+   flavour SL       7486 cells,  26.1%
+
+The flat lines add each partition's own register insertion (from its clock report) to its pin's arrival. The hold
+miss is the one that the repair stage's ``func`` session found (-5.2 ps with the route's parasitics before fill).

@@ -36,7 +36,7 @@ checkout), on this machine's 15 cores. Each stage's wall time is from build/sign
      - 0595786
    * - ``cluster-final`` on the route without the repair stage
      - 681 s
-     - 6d3c4a1 (supplies tied in the last stage)
+     - 4862b2a (supplies tied in the last stage)
 
 The partition repeats P5
 ------------------------

@@ -242,8 +242,9 @@ into the rebuilt top C4.
        sign-off configuration reads one model in every mode. Both resets are static in ``shift`` by the tester's
        rule and set to 1 by case analysis. The scan simulation and the testbench's shift runs assert the rule.
      - C3 with the new constraints: setup in ``shift`` +1.678 ns at SS and +1.256 ns at FF, hold +2.4 ps at FF.
-       The rule's checks fail with a reset pulsed in shift (``FAIL reset_static`` in the scan simulation,
-       ``reset asserted in scan shift`` in the testbench).
+       C4 (run S1, ``signoff --only timing``): ``shift`` setup +1.033 ns at SS and +1.331 ns at FF, hold +25.7 ps
+       at SS and +0.8 ps at FF. The rule's checks fail with a reset pulsed in shift (``FAIL reset_static`` in the
+       scan simulation, ``reset asserted in scan shift`` in the testbench).
    * - U2
      - The scan ports were timed in 0 to 1.2 ns windows after each group's mean register arrival, which moves by
        about 0.9 ns between FF and SS for group 1, so no tester could drive them. Group 2's ports, with no top
@@ -261,7 +262,8 @@ into the rebuilt top C4.
      - medium
      - The repair stage repairs hold in ``func``, ``capture`` and ``shift`` in turn, each with the routes'
        extracted parasitics and a route of the nets it touches, and then checks setup and hold in every mode.
-     - C4's repair stage (``make cluster-eco``) and ``signoff`` hold in every mode.
+     - Not yet covered. C4's repair stage (run S1) inserted 40 cells in ``func``, 35 in ``capture`` and 1 in
+       ``shift``, but its route ended with 337 markers, so the final database is the route without them.
    * - U4
      - C3's report held no clock-gating check on the shift gates of groups 2 and 3, whose clock is the NOR
        gate's inverse.
@@ -270,14 +272,17 @@ into the rebuilt top C4.
        a period early, so their hold passed by a period. The SDC moves that hold check to the edge on which the
        latch opens, and the stagger script reports all four checks and fails when one is missing.
      - C3: gating hold of groups 2 and 3 +29.1 ps at FF in ``shift`` (the stagger script) and +29.1 ps in
-       ``capture`` (``signoff``). The stagger script fails with one gate's check disabled.
+       ``capture`` (``signoff``). The stagger script fails with one gate's check disabled. C4's routed top (run
+       S1, ``make stagger-routed``): all four checks reported, gating hold 121.0 to 127.4 ps at SS and 29.0 to
+       33.7 ps at FF.
    * - U5
      - ``scan_clk`` ran unbuffered about 166 um from its pin to the clock control (148.8 ps of slew at TT against
        60).
      - medium
      - A trunk of three buffers placed by the clock-structure script, beside the pin, halfway and at the root
        cells, and the flat timing script reports its slew at the shift gates and test multiplexers at SS, TT and FF.
-     - C4: ``signoff``'s clocks check and the flat timing script in ``shift``.
+     - C4 (run S1): ``signoff``'s clocks check passes all 25 items in every mode, and the flat timing script
+       reads at most 39.5 ps of slew at TT over the 10 pins that ``scan_clk`` reaches at the clock control.
    * - U6
      - ``signoff``'s zero-delay shift test failed at ``scan_out[152]`` to ``[157]``. No flop loses or repeats a
        bit: the six chains hold 211 flops each, and ``SDFH`` has only ``QN``, so they invert, while the testbench
@@ -293,7 +298,8 @@ into the rebuilt top C4.
      - low
      - The capture SDC disables the scan flops' SI data checks and the partition model's checks on ``scan_in``.
      - C3: no SI path in ``capture``; the one hold miss left there is ``time_base[36]`` into the time-base
-       register (-5.5 ps at FF), which the repair stage's ``capture`` pass takes.
+       register (-5.5 ps at FF), which the repair stage's ``capture`` pass takes. C4 (run S1): no SI path in
+       ``capture``; its one hold miss, ``desc_data[29]`` to a D pin (-2.9 ps at FF), waits for the repair stage.
 
 Model findings
 --------------

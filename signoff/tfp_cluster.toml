@@ -18,12 +18,13 @@ sdc = ["constraints/cluster/shift.sdc"]
 name = "capture"
 sdc = ["constraints/cluster/capture.sdc"]
 
-# the hardened partition, as the top reads it
+# the hardened partition, as the top reads it; it draws the power of its own run on the functional workload
 [[macro]]
 name = "tfp_partition"
 lef = "$partition_views/tfp_partition.lef"
 gds = "build/partition/results/6_final.gds"
 lib = { slow = "$partition_views/tfp_partition_slow.lib", typical = "$partition_views/tfp_partition_typ.lib", fast = "$partition_views/tfp_partition_fast.lib" }
+report = "build/signoff/tfp_partition/report.json"
 
 # structure
 [[allow]]

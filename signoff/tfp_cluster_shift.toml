@@ -94,7 +94,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the registers after synthesis and the chains are stitched after placement; the RTL ties scan_out low"
 
-# shift power: the testbench's shift workload with the macros at their shift figure
+# shift power: the testbench's shift workload; the memories lie inside the partitions, whose shift run gives
+# them their shift figure
 [power]
 mode = "shift"
 # In the test modes every register runs on scan_clk, so the run's own core clock also runs at the 4 ns of
@@ -102,9 +103,6 @@ mode = "shift"
 workload = "test=shift +period_ns=4.0"
 from_ns = "shift_start_ns"
 to_ns = "shift_end_ns"
-macro_mw.fakeram7_64x256 = 0.2
-macro_mw.fakeram_256x128 = 0.2
-macro_mw.fakeregfile_128x64 = 0.2
 
 [files]
 synth = "build/cluster/results/1_2_yosys.v"

@@ -290,8 +290,9 @@ into the rebuilt top C4.
      - medium
      - The top's chains are cut at even counts, and a chain left with an odd count ends on an inverter, so every
        top chain passes ``scan_in`` through uninverted.
-     - A copy of the zero-delay simulation with C3's chains 152 to 157 made even passes. C4: ``signoff``'s
-       gate-level simulation.
+     - A copy of the zero-delay simulation with C3's chains 152 to 157 made even passes. C4 (run S1):
+       ``signoff``'s gate-level simulation passes all 20 of its items on the final netlist, the shift run
+       included.
    * - U7
      - C3's ``capture`` hold missed by 52 ps from ``scan_in[164]`` to a top scan flop's SI pin, which keeps an
        unconditional check while ``scan_enable`` at 0 selects D.

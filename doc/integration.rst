@@ -160,6 +160,32 @@ with a skew of at most 100 ps. The parser and the traffic manager should balance
 insertion, because the port budgets count from the mean clock arrival at the block's port registers. The ``clk`` pin
 is at the centre of the south edge.
 
+Measured on the routed block C4 (run S1, before its repair stage), with both levels' netlists and parasitics read
+flat, over every core register and memory clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Largest insertion
+     - Skew
+     - Mean arrival at the port registers
+   * - SS
+     - 486.2 ps
+     - 93.7 ps
+     - 396.4 ps
+   * - TT
+     - not measured flat
+     - not measured flat
+     - 306.7 ps
+   * - FF
+     - 316.9 ps
+     - 60.0 ps
+     - 259.7 ps
+
+The mean arrivals are ``signoff``'s, from the top's timing with the partition's model; the parser and the traffic
+manager balance to them.
+
 Resets and bring-up sequence
 ----------------------------
 
@@ -359,8 +385,11 @@ the M9 straps under it.
 The static IR drop inside the block is held to 3% per rail at 1.25 times its peak functional load (every stream
 recovered and metered at line rate), 0.5% of it in the partitions and 2.5% at the top, and to the same figures on
 the testbench's shift workload. The drop from the supply to the bumps is the chip's own and is not part of this
-budget. For the chip's power budget the macros alone draw 168 mW in ``func`` and 12.8 mW in ``shift``. The block's
-total power from the sustained workload is not yet measured.
+budget. For the chip's power budget the block draws 324.2 mW at TT on the sustained workload in ``func`` and
+145.9 mW on the shift workload (run S1, C4 before its repair stage), of which the macros' estimated figures are 168 mW
+and 12.8 mW. At those loads the static drop in ``func`` is 1.217% of VDD and 1.210% of VSS in the top's grid, and
+1.562% and 1.557% with the partition's own drop added; at 1.25 times the load that is 1.952% and 1.946%, against
+the block's 3%. The chip's drop from its supply to the bumps comes on top and is the chip's to budget. "Chaiya-TFP static IR drop" gives the figures by level and mode.
 
 Software bring-up
 -----------------

@@ -166,3 +166,82 @@ leaves ``dont_touch`` cells alone. The tree stage now ties them when it swaps th
 
 The flat lines add each partition's own register insertion (from its clock report) to its pin's arrival. The hold
 miss is the one that the repair stage's ``func`` session found (-5.2 ps with the route's parasitics before fill).
+
+The top's sign-off on C4
+------------------------
+
+Each group ran as ``signoff run signoff/tfp_cluster.toml --only GROUP`` with its own ``--out``, three streams side
+by side, on the final database of the route without the repair stage. The verdicts below leave out the items that
+only asked for a row of the pending list to go; those rows were removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (jobs)
+     - Wall time
+     - Result
+   * - timing (4): corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions
+     - 522 s
+     - ``clocks`` 25 of 25 (U5 closed); ``slack`` 67 of 69: ``capture`` hold -2.9 ps at FF and -0.1 ps at TT
+       from ``desc_data[29]`` to ``u_ingress/u_frame/q[29]``; ``electrical`` 13 of 19: slew up to 0.3269 ns at 14
+       pins at FF and 0.3252 ns at ``output507/A`` at SS (limit 0.32); ``sdc``: the shift port budgets (pending,
+       a locked limit that misstates the requirement); the rest pass
+   * - layout (2): placement, macros, grid, routing, antenna
+     - 1,704 s
+     - all pass (antenna: the kit has no rules); ``grid`` with every supply pin on its net
+   * - logic (3): lock, design, size, equiv, rtl, structure, crossings, frozen
+     - 102 s
+     - all pass; 22,095 cells (buffers and ties aside), 24,907 synthesized
+   * - power (2): power, ir, ``tfp_cluster``
+     - 964 s
+     - 324.2 mW at TT; drop 1.2167% VDD at ``u_partition_6``, 1.2101% VSS at ``u_partition_5`` (limit 2%)
+   * - power (2): power, ir, ``tfp_cluster_shift``
+     - 949 s
+     - 145.9 mW; drop 0.5259% VDD, 0.5239% VSS
+   * - gatesim (3)
+     - 239 s
+     - 20 of 20 items, the shift run on the final netlist included (U6 closed)
+
+The first power runs read wrong inputs and were run again. In ``func`` each partition counted with 17.23 mW, its
+shift run's power, since the configuration named no report for the partition; it now names the functional run's.
+The shift configuration stopped at once:
+
+.. code-block:: text
+
+   power.macro_mw: fakeram7_64x256 must be a macro of the layout, with a power above zero
+
+The memories lie inside the partitions, whose own shift run gives them their shift power, so the top's shift
+configuration lists none.
+
+Per-item lines:
+
+.. code-block:: text
+
+   fail hold/capture/FF: -0.002932 ns (at least 0), desc_data[29] to u_ingress/u_frame/q[29]$_DFF_P_/D; 1 of 5594 endpoints miss
+   fail slew/func/FF: 14 pins over; worst u_stream_hash/g_entry[7].u_key_high/_112_/A 0.3269 ns (at most 0.32)
+   drop/VDD: 1.2167 % (at most 2), 8.52 mV at u_partition_6 (586.158, 273.831)
+   drop/VSS: 1.2101 % (at most 2), 8.47 mV at u_partition_5 (419.838, 63.217)
+
+The project's own checks on the final databases
+-----------------------------------------------
+
+.. code-block:: text
+
+   four-state:          PASS power_on, core_reset, apb_reset, both_resets
+   scan-sim-partition:  PASS 19 chains of 205 to 206 flops, 12217 bits shifted, 0 differ; capture and unload 0 differ
+   checks-partition:    every item passes (utilization 54.8%, hold buffers 5.71%, SLVT 11.19%)
+   checks-cluster:      PASS hold_buffers_top 3.66%, slvt_top 26.07%, hold_buffers_cluster 5.44%, slvt_cluster 13.10%,
+                        170 chains of 204 to 212 flops, channels 11.988 um, 702 ports on their edges
+   stagger-routed:      STAGGER PASS at SS (gaps 982.8, 554.4, 975.7, 525.6 ps) and FF (583.5, 1140.7, 589.9, 1121.6 ps);
+                        gating hold 121.0 to 127.4 ps at SS, 29.0 to 33.7 ps at FF, all four shift gates
+   scan-sim-cluster:    PASS 170 chains, 112370 bits shifted with 0 wrong, 34954 flops loaded, capture 0 differ,
+                        unload 32617 bits with 0 wrong, reset_static, group phases 0.000, 1.440, 2.000, 3.440 ns
+   flat-timing:         FAIL setup_func_slow: WNS -8.1 ps, TNS -23.6 ps; every other item passes:
+                        insertion 486.2 ps SS, 316.9 ps FF; skew 93.7 ps SS, 60.0 ps FF;
+                        hold func +3.2 ps FF, capture +7.3 ps FF, shift +0.5 ps FF; scan_clk slew 39.5 ps at TT
+
+The flat setup miss runs from ``u_partition_0``'s ``result_data[0]`` register, clocked at 458.7 ps inside the
+partition, to ``u_reorder/entry_result[205]``, clocked at 355.3 ps. The top's timing with the partition's model reads
+that path with +7.2 ps, so the model's clock-to-output at ``result_data`` lies about 15 ps under the flat figure for
+this register. The repair stage times the top with the model, so it would not see this miss either; it needs a
+setup margin at the partitions' result pins or a later clock at the reorder buffer's registers. Not yet done.

@@ -241,7 +241,7 @@ The project's own checks on the final databases
                         hold func +3.2 ps FF, capture +7.3 ps FF, shift +0.5 ps FF; scan_clk slew 39.5 ps at TT
 
 The flat setup miss runs from ``u_partition_0``'s ``result_data[0]`` register, clocked at 458.7 ps inside the
-partition, to ``u_reorder/entry_result[205]``, clocked at 355.3 ps. The top's timing with the partition's model reads
-that path with +7.2 ps, so the model's clock-to-output at ``result_data`` lies about 15 ps under the flat figure for
-this register. The repair stage times the top with the model, so it would not see this miss either; it needs a
+partition, to ``u_reorder/entry_result[205]``, clocked at 355.3 ps. The top's timing with the partition's model finds no setup
+miss (worst +7.2 ps), so for this register the model's clock-to-output at ``result_data`` lies at least 8 ps under
+the flat figure. The repair stage times the top with the model, so it would not see this miss either; it needs a
 setup margin at the partitions' result pins or a later clock at the reorder buffer's registers. Not yet done.

@@ -141,3 +141,27 @@ macros, taps and fill.
      - 0
      - 4,451
      - ``cluster_route_1.rst``
+   * - S1 / P5
+     - partition
+     - 77752a5
+     - ``make signoff`` from an empty build/: synthesis to GDS and views; full ``signoff run`` of both variants with
+       ``--record``, figures equal to P5's
+     - +12.4
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 3,596
+     - ``signoff_full_1.rst``
+   * - S1 / C4
+     - cluster
+     - 0595786 to 4862b2a
+     - placement to detailed route on the routed partition's views, repair stage (its route left 337 markers and
+       was set aside), last stage on the route; sign-off groups but ``drc`` with ``--only``, own checks
+     - +7.2
+     - 0
+     - -2.9
+     - 0
+     - 0
+     - 4,010
+     - ``signoff_full_1.rst``

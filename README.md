@@ -104,3 +104,12 @@ for the Murphi models. The ASAP7 platform of OpenROAD-flow-scripts is used as in
 | `make cases` | regenerates `tests/cases` from the reference model |
 
 `build/` holds every result; a clean checkout rebuilds everything from committed files.
+
+`make signoff` takes more than one eight-hour session on this machine's 15 cores. In S1 the stages took: the
+partition to GDS 49 min and its views 2 min; the top's placement 15 min, clock tree 4 min, global route 10 min,
+detailed route 70 min, and its last stage 11 min. The repair stage took about 2 hours there, most of it a second
+route of the whole top after a failed one; a route without that failure should take a fraction of it, not yet
+measured. The partition's full runs took 40 and 36 minutes on three jobs each; the top's groups without `drc` took
+from 2 to 28 minutes each on two to four jobs. The top's `drc` alone has not finished in a session. A cut-off run
+resumes at a stage with `make signoff SIGNOFF_FROM=stage`, for example `SIGNOFF_FROM=cluster-eco`, from what
+`build/` holds.

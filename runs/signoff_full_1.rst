@@ -201,6 +201,13 @@ only asked for a row of the pending list to go; those rows were removed.
    * - gatesim (3)
      - 239 s
      - 20 of 20 items, the shift run on the final netlist included (U6 closed)
+   * - drc (14), alone on the machine
+     - 1,866 s
+     - passes on the 463 windows that the deck draws of the die's 2,312; 428,679 markers of 19 rules that stock
+       blocks break too are not judged
+   * - levels, goals (4)
+     - 10 s
+     - ``levels`` passes (the partition's whole runs pass on this GDS and RTL); ``goals`` needs a whole run
 
 The first power runs read wrong inputs and were run again. In ``func`` each partition counted with 17.23 mW, its
 shift run's power, since the configuration named no report for the partition; it now names the functional run's.
@@ -245,3 +252,17 @@ partition, to ``u_reorder/entry_result[205]``, clocked at 355.3 ps. The top's ti
 miss (worst +7.2 ps), so for this register the model's clock-to-output at ``result_data`` lies at least 8 ps under
 the flat figure. The repair stage times the top with the model, so it would not see this miss either; it needs a
 setup margin at the partitions' result pins or a later clock at the reorder buffer's registers. Not yet done.
+
+The top's DRC ran alone, with 14 jobs, after the other groups: its 463 windows were cut from the GDS in about four
+minutes and checked at about 15 a minute. No time-out was met, so ``patience`` stays unset. C3's runs had not
+finished their DRC in a session because they ran beside other checks on few jobs.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1864 s
+           fail pending/*: nothing fails under the pending row tfp_cluster*:drc: remove the row
+           note: the deck ran on 463 of the die's 2312 windows; --seed draws others
+           note: 428679 markers lie in 19 rules that stock blocks break too, and are not judged
+
+The only failed item asked for the pending row to go; it is gone. A whole run of ``tfp_cluster`` with ``--record``
+was started after it, with 14 jobs.

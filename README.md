@@ -14,12 +14,13 @@ built in ASAP7 at 900 MHz as a top level, `tfp_cluster`, holding eight identical
 figures. The top C4 carries every fix of the test-mode review (design review, U1 to U7) and was built in S1
 (`runs/signoff_full_1.rst`) from an empty `build/`: detailed-routed to 0 markers in 70 minutes, with its last stage
 run on that route. Its sign-off groups run with `--only` on that database pass `clocks`, `grid`, `macros`,
-`routing`, `placement`, `corners`, `parasitics`, `constrained`, `exceptions`, `power` and `ir` in both
-configurations, `gatesim` and the logic checks (`size`, `equiv`, `rtl`, `structure`, `crossings`), and the
+`routing`, `placement`, `corners`, `parasitics`, `constrained`, `exceptions`, `drc`, `levels`, `power` and `ir` in
+both configurations, `gatesim` and the logic checks (`size`, `equiv`, `rtl`, `structure`, `crossings`), and the
 project's scan simulation passes all 170 chains. Still open:
 the repair stage, whose route ended with 337 markers, so that the final database lacks its 76 repairs and keeps
 one `capture` hold miss (-2.9 ps at FF) and 15 slews up to 0.3269 ns against 0.32; a flat-timing setup miss of
-8.1 ps from a partition's result register into the reorder buffer; and the top's DRC, which has not run. Every open
+8.1 ps from a partition's result register into the reorder buffer; and a whole run of the top, which the goals and
+the record need. Every open
 item is in `signoff/pending` with its figure and cause. One of them is a locked limit that misstates the
 requirement: the port budget of 0 to 30% of the period from the mean clock arrival cannot hold for scan ports that
 a tester drives at fixed times in `shift`.
@@ -52,7 +53,7 @@ top's first synthesis, K1 the project's own checks.
 | partition floorplan | 3:2 at 54% | 154.332 x 102.870 um, 15,876 um2, 53.2% routed | P5 |
 | top floorplan | 2:1, channels at most 12 um | 673.328 x 336.664 um, 226,685 um2, 11.988 um channels | C4 |
 | pin edges | descriptors west, verdicts east, APB and scan south | as required, every pin inside the die | C4 |
-| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power | as required; top: 0 router markers, signoff `routing` passes; DRC of the top's GDS **not run** | P5, C4 |
+| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power | as required; top: 0 router markers, signoff `routing` and `drc` pass | P5, C4 |
 | static IR, func | partition 0.4%, top 2.0%; 3% over both at 1.25 times the load | partition 0.345% VDD, 0.347% VSS at 39.9 mW; top 1.217% VDD, 1.210% VSS at 324.2 mW; both levels at 1.25 times: 1.952% and 1.946% (`doc/ir_drop.rst`) | P5, C4 |
 | static IR, shift | same limits; 3% over both | partition 0.116% VDD, 0.117% VSS at 17.2 mW; top 0.526% and 0.524% at 145.9 mW; both levels 0.642% and 0.641% | P5, C4 |
 | partition size | planned 27,000 cells | 22,621 synthesized with `CONTEXTS` = 12, 16% under | P5 |
@@ -110,6 +111,6 @@ partition to GDS 49 min and its views 2 min; the top's placement 15 min, clock t
 detailed route 70 min, and its last stage 11 min. The repair stage took about 2 hours there, most of it a second
 route of the whole top after a failed one; a route without that failure should take a fraction of it, not yet
 measured. The partition's full runs took 40 and 36 minutes on three jobs each; the top's groups without `drc` took
-from 2 to 28 minutes each on two to four jobs. The top's `drc` alone has not finished in a session. A cut-off run
+from 2 to 28 minutes each on two to four jobs, and the top's `drc` 31 minutes alone on 14 jobs. A cut-off run
 resumes at a stage with `make signoff SIGNOFF_FROM=stage`, for example `SIGNOFF_FROM=cluster-eco`, from what
 `build/` holds.

@@ -266,3 +266,19 @@ finished their DRC in a session because they ran beside other checks on few jobs
 
 The only failed item asked for the pending row to go; it is gone. A whole run of ``tfp_cluster`` with ``--record``
 was started after it, with 14 jobs.
+
+Hand-off views
+--------------
+
+``make views`` on both final databases (the top's being the route without the repair stage) took 1,536 s beside the
+top's whole run, and ``scripts/check_views.sh`` passed both:
+
+.. code-block:: text
+
+   PASS build/views/partition: 16 views of tfp_partition
+   PASS build/views/cluster: 16 views of tfp_cluster
+
+The kit has one set of extraction rules, so each level has one SPEF. The capture SDC's session of the top's views
+warns that ``u_clock_control/g_shift[2].u_gate/B`` and ``[3]`` are not valid endpoints (STA-1551) for the hold
+multicycle of capture.sdc line 26, where the sign-off timer applies it; what the written view SDC keeps of that
+line was not examined.

@@ -282,3 +282,12 @@ The kit has one set of extraction rules, so each level has one SPEF. The capture
 warns that ``u_clock_control/g_shift[2].u_gate/B`` and ``[3]`` are not valid endpoints (STA-1551) for the hold
 multicycle of capture.sdc line 26, where the sign-off timer applies it; what the written view SDC keeps of that
 line was not examined.
+
+The whole run of the top
+------------------------
+
+``signoff run signoff/tfp_cluster.toml --record -j 14`` was started at the end of the session, on the same database.
+When the session ended it had passed lock, size, design, structure, bench, equiv, placement, coverage, crossings,
+parasitics, corners, gatesim, rtl, power, grid, macros, constrained, clocks, exceptions, mutants, lvs, ir and routing,
+left electrical, slack and sdc open on their pending rows, and was still in drc, so it gave no verdict and wrote no
+record.

@@ -268,7 +268,7 @@ outside the block. Drivers are ``BUFx4_ASAP7_75t_R`` and loads 10 fF.
      - APB target registers (``tfp_apb_target``), on ``pclk``
    * - ``scan_in``, ``scan_out``
      - south
-     - in ``shift`` the group's drive and strobe times (section Scan and the tester), in ``capture`` 30% of 4 ns
+     - in ``shift`` the group's drive and strobe bands (section Scan and the tester), in ``capture`` 30% of 4 ns
      - first and last flop of each chain, in the chain's group
    * - ``rst_n``, ``presetn``
      - south
@@ -329,33 +329,55 @@ In ``shift`` the groups take the shift edge at these times.
 d is the delay of the shift delay line, which the flow builds from 24 ``HB4xp67_ASAP7_75t_SL`` stages. "Chaiya-TFP
 specification", section Shift stagger, derives it, and the shift timing report gives it at each corner.
 
-The tester sees only ``scan_clk`` at its pin, while the group edges move by about 0.9 ns between FF and SS. Each
-group's ports are therefore driven and strobed at fixed times from the rising edge of ``scan_clk`` at the pin, which
-lie between that group's edges at SS and at FF with margin at both corners. A chain's group is listed in "Chaiya-TFP
-scan chains".
+The tester sees only ``scan_clk`` at its pin, while the group edges move by up to about 0.9 ns between FF and SS.
+It drives and strobes each group's ports at one time from the edge of ``scan_clk`` at the pin that clocks the group:
+the rising edge for groups 0 and 1, the falling edge for groups 2 and 3. Each group has a band of drive times and a
+band of strobe times. A band encloses, at SS, TT and FF, half a period (2.0 ns) after the mean arrival of the group's
+edge at its registers, with at least 50 ps to spare on each side, so any tester time inside it meets the shift
+timing at every corner. The nominal time, the middle of the band, is what the tester uses and what the project's
+scan simulation drives and strobes at. A chain's group is listed in "Chaiya-TFP scan chains".
 
-.. list-table::
+.. list-table:: Tester bands in ``shift``, in ns from the group's edge of ``scan_clk`` at the pin
    :header-rows: 1
 
    * - Group
-     - ``scan_in`` driven at
-     - ``scan_out`` strobed at
+     - Edge
+     - Drive band (``scan_in`` and inputs)
+     - Strobe band (``scan_out`` and outputs)
+     - Nominal drive and strobe
+     - Group edge, mean over its registers (FF / TT / SS), run S1 on C4
    * - 0
-     - 2.0 ns, for the next rising edge
-     - 2.6 ns
+     - rising
+     - 2.15 to 2.55
+     - 2.15 to 2.55
+     - 2.35
+     - 0.288 / 0.341 / 0.441
    * - 1
-     - 3.0 ns, for the next rising edge
-     - 3.6 ns
+     - rising
+     - 2.90 to 3.75
+     - 2.90 to 3.75
+     - 3.325
+     - 1.008 / 1.231 / 1.650
    * - 2
-     - 0.2 ns
-     - 0.8 ns of the next period
+     - falling
+     - 1.90 to 2.60
+     - 1.90 to 2.60
+     - 2.25
+     - no register on the top; partition clock pins 0.193 to 0.230 (FF), 0.289 to 0.342 (SS), plus the partition's
+       own insertion
    * - 3
-     - 1.2 ns
-     - 1.7 ns of the next period
+     - falling
+     - 2.90 to 3.80
+     - 2.90 to 3.80
+     - 3.35
+     - 1.029 / 1.253 / 1.672
 
-A strobe in the next period takes the bit that the group's edge shifted out in the period before. The shift
-constraints time every port against these times, one virtual copy of ``scan_clk`` per group, and the project's scan
-simulation drives and strobes at them.
+A drive time counts to the group's next edge: an input driven at 2.35 ns after a rising edge is taken by the next
+rising edge. A strobe time counts from the edge that shifted the bit out, so group 3's strobe at 3.35 ns after a
+falling edge lies 1.35 ns after the following rising edge. Group 2's registers all lie inside the partitions, so its
+band also encloses 2.0 ns itself, as the port budget judges it as written. The shift constraints time every port
+against a virtual copy of ``scan_clk`` per group that rises at the group's tester edge, with the bands' earliest and
+latest times as the minimum and maximum delays (section Port timing).
 
 The tester must follow these rules.
 

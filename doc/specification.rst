@@ -583,10 +583,15 @@ register is clocked by a change of ``scan_enable``.
 
 In ``shift`` the SDC creates ``scan_clk_group0`` to ``scan_clk_group3`` at the group roots. The group clocks are
 combinational, so their source latency follows the clock path alone and not the gate's enable latch. The tester sees
-only ``scan_clk`` at its pin, and the group edges move by about 0.9 ns between FF and SS, so no port is timed against
-an on-chip arrival. Each group's scan ports, and the functional ports of its quarter, are timed against a virtual
-clock with the waveform of ``scan_clk`` at the pin, with the group's fixed drive and strobe times of "Chaiya-TFP
-integration notes", section Scan and the tester. No scan chain crosses between groups, so the stagger needs no
+only ``scan_clk`` at its pin, and the group edges move by about 0.9 ns between FF and SS. The tester drives and
+strobes each group's ports at one time from the edge of ``scan_clk`` at its pin that clocks the group, the same at
+every corner. Each group's scan ports, and the functional ports of its quarter, are timed against a virtual clock
+that rises at that tester edge (``{0 2000}`` for groups 0 and 1, ``{2000 4000}`` for groups 2 and 3), with a band of
+drive times and a band of strobe times. At each corner a band, counted from the mean arrival of the group's edge at
+its registers, encloses half a period after that edge, so it spans the edge's spread between the corners; the
+bands come from the group edges measured on the routed top with at least 50 ps to spare on each side, and their
+middles are the tester's nominal times ("Chaiya-TFP integration notes", section Scan and the tester). The scan
+simulation drives and strobes at the nominal times. No scan chain crosses between groups, so the stagger needs no
 lockup latch.
 
 The tester holds ``rst_n`` and ``presetn`` inactive from the first shift edge of a load to the last shift edge of its

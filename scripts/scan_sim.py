@@ -23,13 +23,16 @@ SCAN_PERIOD_NS = 4.0
 RESET_PORTS = ("rst_n", "presetn")
 
 # tester times of each stagger group in ns from a scan_clk rise: scan_in is driven so many periods
-# ahead of the rise that captures it, and scan_out is strobed after the rise whose edge shifted it out
+# ahead of the rise that captures it, and scan_out is strobed after the rise whose edge shifted it out.
+# They are the nominal times of the shift constraints' bands, the middle of each band: 2.35 ns after
+# the rising edge for group 0, 3.325 ns for group 1, and 2.25 and 3.35 ns after the falling edge (at
+# 2.0 ns) for groups 2 and 3.
 TESTER_TIMES = [
     # drive, periods ahead, strobe
-    (2.0, 1, 2.6),
-    (3.0, 1, 3.6),
-    (0.2, 0, 4.8),
-    (1.2, 0, 5.7),
+    (2.35, 1, 2.35),
+    (3.325, 1, 3.325),
+    (0.25, 0, 4.25),
+    (1.35, 0, 5.35),
 ]
 FLOP_OUTPUT_DELAY_NS = 0.02
 

@@ -81,15 +81,42 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# The tester sees only scan_clk at its pin, and the group edges move by about 0.9 ns between the
-# corners, so every port is timed against a virtual copy of scan_clk for its group. Each group's inputs
-# change at one drive time and its outputs are strobed at one strobe time, in ps from the rising edge of
-# scan_clk at the pin, chosen between the group's edges at SS and at FF. Strobe times past the period
-# take the bit that the group's edge launched in the period before.
-set drive_time {2000 3000 200 1200}
-set strobe_time {2600 3600 4800 5700}
+# The tester sees only scan_clk at its pin. It drives and strobes each stagger group's ports at one time
+# from the edge of scan_clk that clocks the group, the rising edge for groups 0 and 1 and the falling edge
+# for groups 2 and 3, the same at every corner, while the group's edge on chip moves by up to about 0.9 ns
+# between FF and SS. Each group's ports are timed against a virtual copy of scan_clk that rises at the
+# tester's edge of the group, {0 2000} or {2000 4000}, and every time below counts from that edge.
+#
+# Each band is the tester's earliest and latest drive time, and the same for its strobe time. The
+# specification's port budget in shift wants each band to enclose, at every corner, half a period
+# (2000 ps) after the mean arrival of the group's edge at its registers on the top, so a band spans at
+# least the spread of that edge between the corners. The bands were fixed from the group edges measured
+# on the routed top of run S1 (scripts/shift_edges.tcl on C4's final database and parasitics, mean over
+# the top's registers of each group):
+#   group 0:  288.0 ps at FF, 341.1 at TT,  440.9 at SS  -> 2000 + 288 - 100 ... 2000 + 441 + 100
+#   group 1: 1008.4 ps at FF, 1230.7 at TT, 1649.7 at SS -> 2000 + 1008 - 100 ... 2000 + 1650 + 100
+#   group 3: 1029.1 ps at FF, 1252.6 at TT, 1672.1 at SS -> 2000 + 1029 - 100 ... 2000 + 1672 + 100
+# each rounded outwards to 50 ps, which leaves at least 100 ps on each side, so that a rebuild that
+# moves the tree a little still passes. Group 2's registers all lie inside the partitions, which the
+# budget does not count as the top's registers, so its band is judged as written and encloses 2000 ps
+# itself, as well as 2000 ps after the edge at the partitions' registers (clock pins at 193 to 230 ps at
+# FF and 289 to 342 ps at SS, plus the partition's own insertion of 77 to 109 ps at FF and 145 to 220 ps
+# at SS). The tester's nominal time is the middle of each band; the scan simulation drives and strobes
+# there.
+#   group 0: 2150 ... 2550 ps after the rising edge, nominal 2350
+#   group 1: 2900 ... 3750 ps after the rising edge, nominal 3325
+#   group 2: 1900 ... 2600 ps after the falling edge, nominal 2250
+#   group 3: 2900 ... 3800 ps after the falling edge, nominal 3350
+# An input driven at time D reaches the register edge that follows; an output strobed at time S holds
+# the bit that the group's edge launched before it. Over a period P the output delays are P - S, the
+# earliest strobe giving the -max delay and the latest the -min delay.
+set band_early {2150 2900 1900 2900}
+set band_late {2550 3750 2600 3800}
+set tester_edge {0 0 2000 2000}
 for {set group 0} {$group < 4} {incr group} {
-    create_clock -name scan_clk_tester$group -period 4000 -waveform {0 2000}
+    set edge [lindex $tester_edge $group]
+    # the virtual clock of the group's tester edge, see above
+    create_clock -name scan_clk_tester$group -period 4000 -waveform [list $edge [expr {$edge + 2000}]]
 }
 set_clock_uncertainty -setup 120 [get_clocks scan_clk_tester*]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk_tester*]
@@ -124,16 +151,20 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
     lset scan_ports $group [concat [lindex $scan_ports $group] [list [get_full_name $port]]]
 }
 
-# drive and strobe by group
+# drive and strobe by group, in the bands above
 for {set group 0} {$group < 4} {incr group} {
     set ports [lindex $scan_ports $group]
     set inputs [concat [lindex $group_inputs $group] [lsearch -all -inline $ports scan_in*]]
     set outputs [concat [lindex $group_outputs $group] [lsearch -all -inline $ports scan_out*]]
     set tester [get_clocks scan_clk_tester$group]
+    set early [lindex $band_early $group]
+    set late [lindex $band_late $group]
     if {[llength $inputs]} {
-        set_input_delay -clock $tester [lindex $drive_time $group] [get_ports $inputs]
+        set_input_delay -clock $tester -min $early [get_ports $inputs]
+        set_input_delay -clock $tester -max $late [get_ports $inputs]
     }
     if {[llength $outputs]} {
-        set_output_delay -clock $tester [expr {4000 - [lindex $strobe_time $group]}] [get_ports $outputs]
+        set_output_delay -clock $tester -max [expr {4000 - $early}] [get_ports $outputs]
+        set_output_delay -clock $tester -min [expr {4000 - $late}] [get_ports $outputs]
     }
 }

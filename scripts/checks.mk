@@ -14,7 +14,7 @@ CHECKS_CLUSTER_SPEF ?= $(CHECKS_CLUSTER_RESULTS)/6_final.spef
 # the partition's parasitics, with CORNER standing for slow or fast
 CHECKS_PARTITION_SPEF ?= $(CHECKS_PARTITION_VIEWS)/tfp_partition_CORNER.spef
 
-.PHONY: checks scan-sim-partition scan-sim-cluster four-state flat-timing checks-partition checks-cluster ir-table ir-doc \
+.PHONY: checks scan-sim-partition scan-sim-cluster four-state flat-timing flat-timing-stage checks-partition checks-cluster ir-table ir-doc \
   stagger-routed
 
 checks: four-state scan-sim-partition checks-partition scan-sim-cluster checks-cluster flat-timing stagger-routed ir-table
@@ -41,21 +41,36 @@ four-state:
 
 # timing of the top with every partition read from its own netlist and parasitics, a session for each
 # mode and corner
+FLAT_DIR ?= build/flat
+FLAT_MODES ?= func shift capture
 flat-timing:
-	mkdir -p build/flat
+	mkdir -p $(FLAT_DIR)
 	status=0; \
-	for mode in func shift capture; do \
+	for mode in $(FLAT_MODES); do \
 	  corners="slow fast"; test $$mode = shift && corners="slow typ fast"; \
 	  for corner in $$corners; do \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=build/flat FLOW_HOME=$(FLOW_HOME) \
-	    FLAT_TOP_NETLIST=$(CHECKS_CLUSTER_NETLIST) FLAT_TOP_SPEF=$(CHECKS_CLUSTER_SPEF) \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$(FLAT_DIR) FLOW_HOME=$(FLOW_HOME) \
+	    FLAT_TOP_NETLIST=$(CHECKS_CLUSTER_NETLIST) FLAT_TOP_SPEF=$$(echo $(CHECKS_CLUSTER_SPEF) | sed "s/CORNER/$$corner/") \
 	    FLAT_PARTITION_NETLIST=$(CHECKS_PARTITION_NETLIST) \
 	    FLAT_PARTITION_SPEF=$$(echo $(CHECKS_PARTITION_SPEF) | sed "s/CORNER/$$corner/") \
-	      timeout 1800 $(CHECKS_STA) scripts/flat_timing.tcl > build/flat/$${mode}_$$corner.log 2>&1 || status=1; \
-	    grep -E '^(PASS|FAIL) ' build/flat/$${mode}_$$corner.log || { echo "FAIL $${mode}_$$corner: no result"; status=1; }; \
+	      timeout 1800 $(CHECKS_STA) scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|CLASS) ' $(FLAT_DIR)/$${mode}_$$corner.log || { echo "FAIL $${mode}_$$corner: no result"; status=1; }; \
 	  done; \
 	done; \
 	exit $$status
+
+# The same flat timing on the top's database after the tree (FLAT_STAGE=cts, placement parasitics) or
+# after global routing (FLAT_STAGE=grt, global-route parasitics), to judge the tree before the detailed
+# route. The partitions are read routed, as at the end.
+FLAT_STAGE ?= grt
+FLAT_STAGE_ODB_cts = 4_cts.odb
+FLAT_STAGE_ODB_grt = 5_1_grt.odb
+flat-timing-stage:
+	mkdir -p build/flat_$(FLAT_STAGE)
+	$(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CURDIR)/scripts/flat_stage.tcl RUN_LOG_NAME_STEM=7_flat_$(FLAT_STAGE) \
+	  FLAT_STAGE=$(FLAT_STAGE) FLAT_STAGE_ODB=$(FLAT_STAGE_ODB_$(FLAT_STAGE)) FLAT_STAGE_DIR=$(CURDIR)/build/flat_$(FLAT_STAGE))
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=build/flat_$(FLAT_STAGE) \
+	  CHECKS_CLUSTER_NETLIST=build/flat_$(FLAT_STAGE)/tfp_cluster.v CHECKS_CLUSTER_SPEF=build/flat_$(FLAT_STAGE)/tfp_cluster_CORNER.spef
 
 # budgets and floorplan on the final databases
 checks-partition:

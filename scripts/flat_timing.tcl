@@ -148,6 +148,50 @@ result hold_$label [expr { $hold >= 0 }] [format "WNS %.1f ps, TNS %.1f ps" $hol
 report_checks -path_delay max -group_path_count 3 -digits 1 > $::env(FLAT_REPORTS)/setup_$label.rpt
 report_checks -path_delay min -group_path_count 3 -digits 1 > $::env(FLAT_REPORTS)/hold_$label.rpt
 
+# Worst setup and hold slack by path class: from the top's registers into a partition's (dispatch), from
+# a partition's into the top's (results into the reorder buffer), inside the top, and inside a partition
+# (any partition, its own registers and macros). Ports are left out of the classes; the totals above hold
+# them. A class with no timed path prints "none".
+set top_registers {}
+set partition_registers {}
+foreach cell [all_registers -cells] {
+  if { [string match u_partition_* [get_full_name $cell]] } {
+    lappend partition_registers $cell
+  } else {
+    lappend top_registers $cell
+  }
+}
+proc class_slack { from to min_max } {
+  set worst ""
+  foreach path [find_timing_paths -from $from -to $to -path_delay $min_max -group_path_count 1] {
+    set slack [get_property $path slack]
+    if { $slack ne "" && ($worst eq "" || $slack < $worst) } {
+      set worst $slack
+    }
+  }
+  return [expr { $worst eq "" ? "none" : [format %.1f $worst] }]
+}
+set classes [list top_to_partition $top_registers $partition_registers partition_to_top $partition_registers $top_registers \
+  inside_top $top_registers $top_registers]
+foreach { class from to } $classes {
+  puts [format "CLASS %s %-18s setup %8s ps  hold %8s ps" $label $class [class_slack $from $to max] [class_slack $from $to min]]
+}
+# Inside a partition, each copy apart, since paths from one copy into another are the top's.
+set setup_inside ""
+set hold_inside ""
+foreach partition $partitions {
+  set own [lsearch -all -inline -glob [lmap cell $partition_registers { get_full_name $cell }] [get_full_name $partition]/*]
+  set own [get_cells $own]
+  foreach { min_max name } { max setup_inside min hold_inside } {
+    set slack [class_slack $own $own $min_max]
+    if { $slack ne "none" && ([set $name] eq "" || $slack < [set $name]) } {
+      set $name $slack
+    }
+  }
+}
+puts [format "CLASS %s %-18s setup %8s ps  hold %8s ps" $label inside_partition \
+  [expr { $setup_inside eq "" ? "none" : $setup_inside }] [expr { $hold_inside eq "" ? "none" : $hold_inside }]]
+
 # core clock insertion and skew over the registers and macros of every partition and of the top
 if { $mode == "func" } {
   set sinks [all_registers -clock core_clk -edge_triggered -clock_pins]

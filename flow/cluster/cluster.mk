@@ -29,7 +29,7 @@ CLUSTER_CTS_ODB := $(CLUSTER_RESULTS)/4_cts.odb
 CLUSTER_FINAL_ODB := $(CLUSTER_RESULTS)/6_final.odb
 
 .PHONY: cluster-views cluster-die cluster-synth cluster-floorplan cluster-place cluster-ir-early cluster-stagger
-.PHONY: cluster-cts cluster-grt cluster-route-probe cluster-route cluster-eco cluster-final
+.PHONY: cluster-cts cluster-grt cluster-grt-modes cluster-route-probe cluster-route cluster-eco cluster-final
 
 # partition views
 cluster-views: $(CLUSTER_VIEWS)/tfp_partition.lef
@@ -71,10 +71,23 @@ cluster-cts:
 	rm -f $(CLUSTER_RESULTS)/[456]_* $(CLUSTER_RESULTS)/route.guide
 	$(call orfs,cluster,$(CLUSTER_CONFIG),do-cts CTS_SNAPSHOTS=1)
 
-# Global routing stops the flow on overflow or on timing far from met, ahead of detailed routing.
+# Global routing stops the flow on overflow or on timing far from met, ahead of detailed routing. Its
+# own session repairs slew, capacitance, setup and functional hold; then hold is repaired in capture and
+# shift and setup and hold in func again, a session each, and every mode is judged before the detailed
+# route (flow/cluster/grt_modes.tcl, flow/cluster/grt_check.tcl).
+CLUSTER_GRT_REPAIR_MODES := capture shift func
 cluster-grt:
 	rm -f $(CLUSTER_RESULTS)/[56]_* $(CLUSTER_RESULTS)/route.guide
 	$(call orfs,cluster,$(CLUSTER_CONFIG),do-grt)
+	$(MAKE) --no-print-directory cluster-grt-modes
+
+cluster-grt-modes:
+	for mode in $(CLUSTER_GRT_REPAIR_MODES); do \
+	  $(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CLUSTER_FLOW)/grt_modes.tcl RUN_LOG_NAME_STEM=5_1_grt_$$mode GRT_MODE=$$mode) || exit 1; \
+	done
+	status=0; for mode in $(CLUSTER_ECO_MODES); do \
+	  $(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CLUSTER_FLOW)/grt_check.tcl RUN_LOG_NAME_STEM=5_1_grt_check_$$mode GRT_MODE=$$mode) || status=1; \
+	done; exit $$status
 
 cluster-route:
 	rm -f $(CLUSTER_RESULTS)/5_[2-9]_* $(CLUSTER_RESULTS)/5_route* $(CLUSTER_RESULTS)/6_*

@@ -58,16 +58,39 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CLUSTER_FLOW)/cts_repair.tcl
 export CLUSTER_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export CLUSTER_PARTITION_INSERTION_PS = 116 190 67 99
-# A set of quarter registers is moved when its mean lies outside this window around the target. The
-# window keeps every set inside the partitions' own spread, less 100 ps of skew.
-export CLUSTER_QUARTER_WINDOW_PS = -20 40
+# The quarters' registers are aimed at the partitions' mean register arrival at SS. Flat timing of C4
+# (run S1) put the partitions' registers 188 ps after their clock pins on average at SS (461.0 ps
+# against 273.3 ps at u_partition_0, from 130 ps at its macros to 204 ps at its latest register),
+# while aiming at the middle of the partition's insertion (116 to 190 ps) had put the top's registers
+# 30 to 50 ps before them (u_reorder 430.2 ps, u_management 410.9 ps on average), which made the flat
+# setup miss from the partitions' result registers into u_reorder.
+export CLUSTER_PARTITION_REGISTER_PS = 188
+# A set of quarter registers is moved when its mean lies outside this window around the target: from
+# 20 ps before to 15 ps after, inside the partitions' own register spread. A delay cell moves a set by
+# about 30 ps.
+export CLUSTER_QUARTER_WINDOW_PS = -20 15
 
 # timing repair after the tree and at global route
-export HOLD_SLACK_MARGIN = 10
+# C4 lost 15.6 ps of hold at FF from the global to the detailed route (capture, +10.0 to -5.6 ps), so
+# hold is repaired to 24 ps at the tree and at the global route, in every mode at the latter, and the
+# global-route stage is judged at 21 ps, the loss plus 5 ps (flow/cluster/grt_check.tcl).
+export HOLD_SLACK_MARGIN = 24
+export GRT_HOLD_MARGIN_PS = 24
+export GRT_HOLD_LIMIT_PS = 21
+# The functional session after the test modes' hold repair also repairs setup, with a margin for the
+# paths from the partitions into the top, which flat timing of C4 found 15 ps worse than the partition
+# model (-8.1 ps against +7.2 ps into u_reorder).
+export GRT_SETUP_MARGIN_PS = 10
 export HOLD_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
 
 # routing
-export SLEW_MARGIN = 20
+# Slews grew by up to 28% from the global to the detailed route on C4 (to 0.327 ns against 0.32 at the
+# key registers of u_stream_hash and at output buffers), so slew is repaired with 40% of margin at
+# placement and at the global route, and capacitance with 20%.
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 20
+# The repair stage on the routed top uses small buffers only.
+export CLUSTER_ECO_DONT_USE = BUFx10_ASAP7* BUFx12_ASAP7* BUFx12f_ASAP7* BUFx16f_ASAP7* BUFx24_ASAP7*
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_ROOT)/flow/common/route.tcl

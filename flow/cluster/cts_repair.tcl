@@ -91,14 +91,14 @@ if {$structure_delays} {
 
 # The tree builder balances neither the gated nets against the ungated registers nor one gated net
 # against another. Each set of registers behind one head, the quarter's own register tree or a clock
-# gate, is brought near the target: the mean partition pin arrival plus the middle of the partition's
-# insertion at the slow corner. An early set gets delay cells in front of its head, and a late gate
+# gate, is brought near the target: the mean partition pin arrival plus the partition's mean register
+# insertion at the slow corner (CLUSTER_PARTITION_REGISTER_PS), so that the top's registers are clocked
+# with the partitions' registers. An early set gets delay cells in front of its head, and a late gate
 # takes its clock from the column point through a buffer of its own. All of it lies below the column
 # points, so the branches stay matched.
-lassign $::env(CLUSTER_PARTITION_INSERTION_PS) inside_slow_min inside_slow_max
 set partition_pins [get_pins u_partition_*/clk]
 set pins_slow [mean_arrival $partition_pins max]
-set target [expr {$pins_slow + ($inside_slow_min + $inside_slow_max) / 2.0}]
+set target [expr {$pins_slow + $::env(CLUSTER_PARTITION_REGISTER_PS)}]
 lassign $::env(CLUSTER_QUARTER_WINDOW_PS) early late
 utl::info FLW 956 [format "partition pins at %.1f ps at the slow corner, quarter registers aimed at %.1f ps, %.1f to %.1f ps" \
     $pins_slow $target [expr {$target + $early}] [expr {$target + $late}]]

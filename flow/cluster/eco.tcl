@@ -32,9 +32,11 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
 }
 remove_fillers
-# Slew and capacitance first, once: a few input buffers drive routes longer than global route had them.
+# Slew and capacitance first, once, with small buffers only: C4's repair here added BUFx12f and BUFx24
+# among locked neighbours, and the route around them ended with 337 markers on M2 against the rails.
 if {$mode eq "func"} {
-    repair_design -slew_margin $::env(SLEW_MARGIN)
+    set_dont_use $::env(CLUSTER_ECO_DONT_USE)
+    repair_design
 }
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(CLUSTER_ECO_HOLD_MARGIN_PS) -verbose
@@ -46,10 +48,10 @@ foreach inst [$block getInsts] {
         lappend changed $inst
         continue
     }
+    # a resized cell may have grown into its neighbours, so it moves with the new cells
     if {[lindex [dict get $before [$inst getName]] 1] ne [[$inst getMaster] getName]} {
         lappend changed $inst
-    }
-    if {![$inst isFixed]} {
+    } elseif {![$inst isFixed]} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -58,6 +60,13 @@ foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} {
         $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 0]
     }
+}
+
+# a repair that finds nothing changes nothing
+if {![llength $changed]} {
+    utl::info FLW 987 [format "hold ECO in %s: nothing to repair (hold %.1f ps at FF, setup %.1f ps at SS); the database is left as it was" \
+        $mode $hold_before $setup_before]
+    exit
 }
 
 # the wires of every net on a new or resized cell are routed again after the last mode

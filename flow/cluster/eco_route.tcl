@@ -42,7 +42,12 @@ if {[file exists $free_pins]} {
     }
     close $stream
 }
-utl::info FLW 983 "hold ECO route: $freed nets freed at pins without access, [eco_global_route $block] nets without wires"
+set open [eco_global_route $block]
+utl::info FLW 983 "hold ECO route: $freed nets freed at pins without access, $open nets without wires"
+if {$open == 0} {
+    utl::info FLW 988 "hold ECO route: no net to route; the database is left as it was"
+    exit
+}
 
 # The Tcl error carries only the message's number, so the router's lines are kept as they are printed.
 utl::teeStringBegin

@@ -302,6 +302,68 @@ into the rebuilt top C4.
        register (-5.5 ps at FF), which the repair stage's ``capture`` pass takes. C4 (run S1): no SI path in
        ``capture``; its one hold miss, ``desc_data[29]`` to a D pin (-2.9 ps at FF), waits for the repair stage.
 
+Closure at the top
+------------------
+
+C4 (run S1) was routed to 0 markers and passed most of its sign-off; a review of it found four causes behind what it
+still missed. V1 to V4 are its findings. Their fixes went into one rebuild of the top from placement, C5, and its
+record is "C5: the top's third closure round" in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 31 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The specification's catch-all port budget of 0 to 30% of the period from the mean clock arrival bound the
+       ports in ``shift`` too. The tester drives and strobes at fixed times from ``scan_clk`` at its pin, and group
+       1's edge moves from about 0.9 ns (FF) to 1.8 ns (SS) after it, so no fixed time fitted; ``sdc``
+       input_delay and output_delay failed in ``shift``.
+     - high
+     - The specification gives ``shift`` its own budget: each band of drive and strobe times, counted from the
+       group's mean edge, encloses half a period after it at every corner. The shift SDC states each group's band
+       from C4's measured edges with at least 100 ps to spare, groups 2 and 3 counted from the falling edge, and the
+       scan simulation drives and strobes at the bands' middles.
+     - C4 (``signoff --only sdc,slack``, shift configuration): every ``sdc`` item of ``shift`` passes; the ports'
+       least setup margin is +332.9 ps (group 1's outputs at SS), least hold +1.121 ns.
+       C5: every ``sdc`` item passes; least spare in a band 69.5 ps, the ports' least setup +267.9 ps at SS.
+   * - V2
+     - C4's repair stage on the routed top added 76 cells, 29 of them slew buffers up to ``BUFx24``, among locked
+       neighbours; its route stopped on DRT-1231 and then ended at 337 markers, most on M2 against the rails
+       around those buffers, so the final database kept the misses that the repair was for.
+     - high
+     - Slew is repaired with 40% of margin at placement and at the global route, and hold in all three modes at
+       the global route, so the routed top needs little; the repair stage bars buffers from ``BUFx10`` up, moves no
+       unchanged cell, routes only the nets that it touched, changes nothing when it finds nothing, and fails on
+       markers.
+     - C5: hold and slew met at the global route in every mode (worst slew at 85.7% of its limit), routed to 0
+       markers; the repair stage found nothing and changed nothing, so its small-cell route was not exercised.
+       The cost is hold cells: 8.23% of the top's own cell area, over its 8% (6.07% over both levels).
+   * - V3
+     - C4's ``capture`` hold at FF went from met at the global route to -2.9 ps after the detailed route
+       (``desc_data[29]`` into ``u_ingress/u_frame/q[29]``), and ``func`` to -5.2 ps.
+     - medium
+     - Hold is repaired at the tree and at the global route to 24 ps, in ``capture``, ``shift`` and ``func`` in turn,
+       and the detailed route starts only with at least 21 ps (C4's loss of 15.6 ps plus 5 ps) in every mode.
+     - C5 at the global route: hold at FF 24.0 ps (``func``), 22.7 ps (``capture``), 24.1 ps (``shift``).
+       Routed: 14.8 ps, 9.5 ps and 23.3 ps; ``signoff`` ``slack`` passes in every mode and corner.
+   * - V4
+     - Flat, a partition's ``result_data[0]`` register was clocked at 458.7 ps and the reorder buffer's
+       ``entry_result[205]`` at 355.3 ps (SS, early), which failed setup by 8.1 ps, while the top's timing with the
+       partition model passed at +7.2 ps.
+     - medium
+     - The top's registers had been aimed at the partition pins plus the middle of the partition's insertion
+       (153 ps), which counts its early macros; the partitions' registers lie 188 ps after their pins on average.
+       Every quarter head, gated ones included, is now aimed there, within -20 to +15 ps. Flat timing reports each
+       path class, and runs on the tree's and the global route's databases too.
+     - C5, flat at SS: partition-to-top setup +89.6 ps (C4 -8.1), top-to-partition +57.3 ps (C4 +106.2),
+       worst +11.0 ps inside a partition; skew 96.4 ps, between two partitions' sinks, so not the 75 ps aimed at;
+       insertion 489.1 ps.
+
 Model findings
 --------------
 

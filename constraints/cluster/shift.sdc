@@ -157,14 +157,14 @@ for {set group 0} {$group < 4} {incr group} {
     set inputs [concat [lindex $group_inputs $group] [lsearch -all -inline $ports scan_in*]]
     set outputs [concat [lindex $group_outputs $group] [lsearch -all -inline $ports scan_out*]]
     set tester [get_clocks scan_clk_tester$group]
-    set early [lindex $band_early $group]
-    set late [lindex $band_late $group]
+    set band_from [lindex $band_early $group]
+    set band_to [lindex $band_late $group]
     if {[llength $inputs]} {
-        set_input_delay -clock $tester -min $early [get_ports $inputs]
-        set_input_delay -clock $tester -max $late [get_ports $inputs]
+        set_input_delay -clock $tester -min $band_from [get_ports $inputs]
+        set_input_delay -clock $tester -max $band_to [get_ports $inputs]
     }
     if {[llength $outputs]} {
-        set_output_delay -clock $tester -max [expr {4000 - $early}] [get_ports $outputs]
-        set_output_delay -clock $tester -min [expr {4000 - $late}] [get_ports $outputs]
+        set_output_delay -clock $tester -max [expr {4000 - $band_from}] [get_ports $outputs]
+        set_output_delay -clock $tester -min [expr {4000 - $band_to}] [get_ports $outputs]
     }
 }

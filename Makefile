@@ -48,9 +48,11 @@ ci: ci-function ci-flow
 # pass lists every miss, and the target fails if any of them did.
 # Each stage is a make of its own, which chooses the partition's views and netlist from what build/ holds
 # when it starts; the values chosen here, before the partition is routed, are not passed on to it.
+# cluster-ir-early writes the bump sources from the top's grid, which the top's sign-off compares with the
+# committed signoff/tfp_cluster_bumps.toml ([[rebuilt]]).
 # Each stage's wall time goes to build/signoff_times.log. A run cut off resumes at a stage with
 # SIGNOFF_FROM=stage, which skips the stages before it and takes their results from build/.
-SIGNOFF_STAGES = partition-final partition-views cluster-place cluster-cts cluster-grt cluster-route cluster-eco \
+SIGNOFF_STAGES = partition-final partition-views cluster-place cluster-ir-early cluster-cts cluster-grt cluster-route cluster-eco \
   cluster-final views signoff-runs
 SIGNOFF_FROM ?= $(firstword $(SIGNOFF_STAGES))
 signoff:

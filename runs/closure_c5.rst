@@ -313,3 +313,54 @@ least hold is +1.123 ns. The stagger gaps on the routed top (``make stagger-rout
 122.1 ps at SS and 29.3 ps at FF. (C4: 525.6 ps and 583.5 ps.) The first run of that check on C5 stopped with a
 Tcl error: the new shift SDC set a variable ``early``, which the gap script, reading the SDC in its own session,
 used as an array; the SDC's variables were renamed and the check passed.
+
+6. Whole sign-off runs and the project's checks
+-----------------------------------------------
+
+Both whole runs of the top were started side by side with ``--record`` (``tfp_cluster`` on 7 jobs,
+``tfp_cluster_shift`` on 5) beside the project's checks. The machine ran out of its 47 GB of memory 11 minutes in
+and the kernel stopped the shift run (exit 137); the shift run was started again on 7 jobs once the other had
+reached ``drc``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tfp_cluster (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, faults, record
+           error run: rebuilt.built: there is no file build/cluster/reports/ir/tfp_cluster_bumps.toml
+   SIGNOFF PASS tfp_cluster_shift: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``tfp_cluster`` took 4,285 s and ``tfp_cluster_shift`` 4,327 s; ``drc`` passed in both (258 rules), and ``goals``
+passed in the first. Its only miss, ``rebuilt``, is the bump sources, which ``make cluster-ir-early`` writes from the
+top's grid and which no stage of ``make signoff`` ran; it was run on C5 (9 minutes), its file equals the committed
+``signoff/tfp_cluster_bumps.toml`` byte for byte, and ``make signoff`` now runs it after placement. A second whole
+run of ``tfp_cluster`` was started then (section 7).
+
+The signoff figures on C5, from the shift configuration's whole run (the three modes are the same in both
+configurations):
+
+.. code-block:: text
+
+   setup/func/SS 0.034935 ns (at least 0), u_stream_hash/u_hashed/q[50]$_DFF_P_/QN to u_dispatch/u_matched/q[15]$_DFF_P_/D
+   hold/func/FF 0.02206 ns (at least 0), time_base[31] to u_ingress/time_now_base[21]$_DFF_P_/D
+   setup/shift/SS 1.1915 ns (at least 0), scan_in[66] to u_partition_3/scan_in[9]
+   output_setup/shift/SS 0.26786 ns (at least 0), u_partition_3/scan_out[17] to scan_out[74]
+   hold/shift/FF 0.0231 ns (at least 0), u_stream_hash/g_entry[11].u_target/q[9]$_SDFF_PN0_/QN to u_stream_hash/u_hashed/q[116]
+   setup/capture/SS 1.5387 ns (at least 0), rst_n to u_stream_hash/g_entry[6].u_key_low/q[29]$_SDFF_PN0_/D
+   hold/capture/FF 0.01796 ns (at least 0), time_base[31] to u_ingress/time_now_base[21]$_DFF_P_/D
+   port_skew/func/SS/core_clk 0.023858 ns (at most 0.05555), u_reorder/verdict_data[17]$_SDFFE_PN0P_/CLK at 0.4521, mean 0.4282
+   drop/VDD 0.52586 % (at most 2), 3.68 mV at u_partition_6 (586.158, 273.831)      [shift, 146.2 mW]
+   drop/VSS 0.52386 % (at most 2), 3.67 mV at u_partition_5 (419.838, 63.217)
+
+The project's checks on C5's final databases: ``four-state``, ``scan-sim-partition``, ``checks-partition``,
+``scan-sim-cluster`` (170 chains, 112,370 bits, none wrong), ``flat-timing`` (all modes and corners pass) and
+``stagger-routed`` pass; ``checks-cluster`` fails one item:
+
+.. code-block:: text
+
+   FAIL hold_buffers_top: 3888 hold buffers, 395.9 of 4809.2 um2 of cells, 8.23%, limit under 8%, 48 delay line stages not counted
+   PASS hold_buffers_cluster: 20272 hold buffers, 2068.0 of 34083.2 um2 of cells, 6.07%, limit under 8%, 48 delay line stages not counted
+   PASS slvt_top: 7499 of 31666 cells SLVT, 23.68%, limit 32%
+
+The hold margin of 24 ps at the tree stage bought more than the route took: the routed top kept 14.8, 9.5 and 23.3 ps
+at FF in ``func``, ``capture`` and ``shift`` (signoff: 22.1, 18.0 and 23.1 ps). A margin nearer the measured loss,
+or hold repair left to the global-route stage alone, would have kept the hold cells under 8%; that needs another
+rebuild from the tree stage and is left open in ``signoff/pending``.

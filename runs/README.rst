@@ -165,3 +165,16 @@ macros, taps and fill.
      - 0
      - 4,010
      - ``signoff_full_1.rst``
+   * - C5
+     - cluster
+     - 853a70f
+     - from placement with the closure fixes (shift bands, repairs before the detailed route in every mode, top
+       registers aimed at the partitions'): detailed route 0 markers, repair stage found nothing; whole runs of
+       both configurations with ``--record``
+     - +34.9
+     - 0
+     - +18.0
+     - 0
+     - 0
+     - 4,381
+     - ``closure_c5.rst``

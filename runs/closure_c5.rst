@@ -364,3 +364,16 @@ The hold margin of 24 ps at the tree stage bought more than the route took: the 
 at FF in ``func``, ``capture`` and ``shift`` (signoff: 22.1, 18.0 and 23.1 ps). A margin nearer the measured loss,
 or hold repair left to the global-route stage alone, would have kept the hold cells under 8%; that needs another
 rebuild from the tree stage and is left open in ``signoff/pending``.
+
+7. The second whole run of ``tfp_cluster``
+------------------------------------------
+
+After ``make cluster-ir-early`` on C5, on 8 jobs, beside CI at the lowest priority for its first 14 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS tfp_cluster: 30 passed; not applicable: frozen, antenna, faults, record
+
+It took 3,838 s. Its figures equal the first run's: setup +34.9 ps, hold +17.96 ps, 324.53 mW, 646,183 um of wire,
+4,381.5 um2 of cells (``runs/signoff.csv``). ``make ir-doc`` on the C5 whole runs and P5's gives the same drops as on
+C4 to the digits of ``doc/ir_table.rst`` (top 1.217% VDD and 1.210% VSS in ``func``, 0.526% and 0.524% in ``shift``).

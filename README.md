@@ -15,7 +15,7 @@ figures. The top C5 (`runs/closure_c5.rst`) is C4 rebuilt from placement with th
 (design review, V1 to V4): the shift ports in tester bands under the specification's corrected shift budget, slew
 and hold repaired in every mode before the detailed route, and the top's registers clocked with the partitions'.
 It routed to 0 markers, its repair stage found nothing to repair, and its whole `signoff run` results are in the
-targets table below. The whole run of the shift configuration, `signoff run signoff/tfp_cluster_shift.toml --record`, gives SIGNOFF PASS on C5. The first whole run of `tfp_cluster` passed every group but `rebuilt`, whose built file, the bump sources, no stage of `make signoff` wrote (it now runs `cluster-ir-early`); see the run record for its second run. Still open: the top's own hold buffers are 8.23% of its cell area against under 8%
+targets table below. The whole run of the shift configuration, `signoff run signoff/tfp_cluster_shift.toml --record`, gives SIGNOFF PASS on C5. So does the whole run of `signoff run signoff/tfp_cluster.toml --record`, on its second start: the first passed every group but `rebuilt`, whose built file, the bump sources, no stage of `make signoff` wrote (it now runs `cluster-ir-early`). The partition's two full runs (S1) stand, the partition being unchanged. The design is still not signed off as a whole: the project's own checks miss one item. Still open: the top's own hold buffers are 8.23% of its cell area against under 8%
 (6.07% over both levels), which fails the project's final-database check; flat skew is 96.4 ps at SS, within the
 100 ps limit but not at the 75 ps aimed at, set by the partition's own spread. Every open item is in
 `signoff/pending` with its figure and cause.
@@ -49,7 +49,7 @@ C1 the top's first synthesis, K1 the project's own checks.
 | top floorplan | 2:1, channels at most 12 um | 673.328 x 336.664 um, 226,685 um2, 11.988 um channels | C5 |
 | pin edges | descriptors west, verdicts east, APB and scan south | as required, every pin inside the die | C5 |
 | routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power | as required; top: 0 router markers, signoff `routing` and `drc` pass | P5, C5 |
-| static IR, func | partition 0.4%, top 2.0%; 3% over both at 1.25 times the load | partition 0.345% VDD, 0.347% VSS at 39.9 mW; top 1.217% VDD, 1.210% VSS at 324.2 mW; both levels at 1.25 times: 1.952% and 1.946% (`doc/ir_drop.rst`) | P5, C4 |
+| static IR, func | partition 0.4%, top 2.0%; 3% over both at 1.25 times the load | partition 0.345% VDD, 0.347% VSS at 39.9 mW; top 1.217% VDD, 1.210% VSS at 324.5 mW; both levels at 1.25 times: 1.952% and 1.946% (`doc/ir_drop.rst`) | P5, C5 |
 | static IR, shift | same limits; 3% over both | partition 0.116% VDD, 0.117% VSS at 17.2 mW; top 0.526% and 0.524% at 146.2 mW; both levels 0.642% and 0.641% | P5, C5 |
 | partition size | planned 27,000 cells | 22,621 synthesized with `CONTEXTS` = 12, 16% under | P5 |
 | top size | planned 17,000 cells | 24,907 synthesized, 47% over; 22,095 logic cells, buffers and ties aside | C4, C5 (same netlist) |
@@ -107,7 +107,7 @@ for the Murphi models. The ASAP7 platform of OpenROAD-flow-scripts is used as in
 to GDS and 2 min for its views. The top's stages in C5 took: placement 13 min (with synthesis rerun), clock tree
 16 min, global route with the repairs and judgement of every mode 17 min, detailed route 79 min, the repair stage
 10 min (it found nothing to repair) and the last stage 14 min. The partition's full runs took 40 and 36 minutes on
-three jobs each; the top's whole runs took 72 minutes for `tfp_cluster_shift` and 71 for `tfp_cluster`, each on 7 jobs beside the other, about 40 minutes of each in `drc`. A cut-off run resumes at a stage with
+three jobs each; the top's whole runs took 72 minutes for `tfp_cluster_shift` on 7 jobs beside another run, and 64 for `tfp_cluster` on 8 jobs, about 35 to 40 minutes of each in `drc`. A cut-off run resumes at a stage with
 `make signoff SIGNOFF_FROM=stage`, for example `SIGNOFF_FROM=cluster-eco`, from what `build/` holds. The sign-off
 runs of `make signoff` run one after another: two whole runs of the top side by side ran out of the machine's
 47 GB of memory.

@@ -61,15 +61,17 @@ flat-timing:
 
 # The same flat timing on the top's database after the tree (FLAT_STAGE=cts, placement parasitics) or
 # after global routing (FLAT_STAGE=grt, global-route parasitics), to judge the tree before the detailed
-# route. The partitions are read routed, as at the end.
+# route. The partitions are read routed, as at the end. A rebuild stops above FLAT_SKEW_STOP_PS of skew
+# at either corner (the specification's limit is 100 ps on the final databases).
 FLAT_STAGE ?= grt
+FLAT_SKEW_STOP_PS ?= 95
 FLAT_STAGE_ODB_cts = 4_cts.odb
 FLAT_STAGE_ODB_grt = 5_1_grt.odb
 flat-timing-stage:
 	mkdir -p build/flat_$(FLAT_STAGE)
 	$(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CURDIR)/scripts/flat_stage.tcl RUN_LOG_NAME_STEM=7_flat_$(FLAT_STAGE) \
 	  FLAT_STAGE=$(FLAT_STAGE) FLAT_STAGE_ODB=$(FLAT_STAGE_ODB_$(FLAT_STAGE)) FLAT_STAGE_DIR=$(CURDIR)/build/flat_$(FLAT_STAGE))
-	$(MAKE) --no-print-directory flat-timing FLAT_DIR=build/flat_$(FLAT_STAGE) \
+	FLAT_SKEW_STOP_PS=$(FLAT_SKEW_STOP_PS) $(MAKE) --no-print-directory flat-timing FLAT_DIR=build/flat_$(FLAT_STAGE) \
 	  CHECKS_CLUSTER_NETLIST=build/flat_$(FLAT_STAGE)/tfp_cluster.v CHECKS_CLUSTER_SPEF=build/flat_$(FLAT_STAGE)/tfp_cluster_CORNER.spef
 
 # budgets and floorplan on the final databases

@@ -231,6 +231,13 @@ if { $mode == "func" } {
       $latest $latest_pin [llength $arrivals] $inside $elsewhere]
   result skew_$corner [expr { $latest - $earliest <= 100.0 }] \
     [format "%.1f ps, from %.1f ps at %s, limit 100 ps" [expr { $latest - $earliest }] $earliest $earliest_pin]
+  # A rebuild of the top is judged at the tree stage against a tighter figure (FLAT_SKEW_STOP_PS), since
+  # C5's skew grew from 81.0 ps there to 96.4 ps routed at SS.
+  if { [info exists ::env(FLAT_SKEW_STOP_PS)] && $::env(FLAT_SKEW_STOP_PS) ne "" } {
+    result skew_stop_$corner [expr { $latest - $earliest <= $::env(FLAT_SKEW_STOP_PS) }] \
+      [format "%.1f ps, from %s to %s, stop above %s ps" [expr { $latest - $earliest }] $earliest_pin $latest_pin \
+        $::env(FLAT_SKEW_STOP_PS)]
+  }
 }
 
 exit [expr { $failures > 0 }]

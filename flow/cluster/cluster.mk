@@ -72,10 +72,11 @@ cluster-cts:
 	$(call orfs,cluster,$(CLUSTER_CONFIG),do-cts CTS_SNAPSHOTS=1)
 
 # Global routing stops the flow on overflow or on timing far from met, ahead of detailed routing. Its
-# own session repairs slew, capacitance, setup and functional hold; then hold is repaired in capture and
-# shift and setup and hold in func again, a session each, and every mode is judged before the detailed
-# route (flow/cluster/grt_modes.tcl, flow/cluster/grt_check.tcl).
-CLUSTER_GRT_REPAIR_MODES := capture shift func
+# own session repairs slew, capacitance, setup and functional hold to the SDC's uncertainty; then hold is
+# repaired in shift (the scan paths among them) and in capture, and setup and hold in func, each to its
+# own margin in a session of its own, and every mode is judged before the detailed route
+# (flow/cluster/grt_modes.tcl, flow/cluster/grt_check.tcl).
+CLUSTER_GRT_REPAIR_MODES := shift capture func
 cluster-grt:
 	rm -f $(CLUSTER_RESULTS)/[56]_* $(CLUSTER_RESULTS)/route.guide
 	$(call orfs,cluster,$(CLUSTER_CONFIG),do-grt)

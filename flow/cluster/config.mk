@@ -71,12 +71,27 @@ export CLUSTER_PARTITION_REGISTER_PS = 188
 export CLUSTER_QUARTER_WINDOW_PS = -20 15
 
 # timing repair after the tree and at global route
-# C4 lost 15.6 ps of hold at FF from the global to the detailed route (capture, +10.0 to -5.6 ps), so
-# hold is repaired to 24 ps at the tree and at the global route, in every mode at the latter, and the
-# global-route stage is judged at 21 ps, the loss plus 5 ps (flow/cluster/grt_check.tcl).
-export HOLD_SLACK_MARGIN = 24
-export GRT_HOLD_MARGIN_PS = 24
-export GRT_HOLD_LIMIT_PS = 21
+# Hold is repaired at the tree and in the global-route stage's own session only to the SDC's hold
+# uncertainty (10 ps in every mode), since the global route repairs every mode again. C5 repaired to
+# 24 ps at the tree, which put a hold cell on nearly every scan path of the top (3,529 of 3,712) and
+# brought the top's hold cells to 8.23% of its cell area; its routed hold kept 14.8, 9.5 and 23.3 ps at
+# FF in func, capture and shift.
+export HOLD_SLACK_MARGIN = 0
+# Each mode is then repaired at global route to the hold it lost from the global to the detailed route
+# on C5 plus 5 ps: func 9.2, capture 13.2 and shift 0.8 ps lost. GRT_HOLD_LIMIT_PS_<mode> is that figure
+# rounded, and the stage's judgement (flow/cluster/grt_check.tcl) holds each mode to it;
+# GRT_HOLD_MARGIN_PS_<mode> repairs to 1 ps above it, since a repair can end a little short. Scan paths
+# (Q to SI, into a partition's scan_in) are the shift mode's: their margin and limit are shift's in every
+# mode (flow/cluster/grt_modes.tcl).
+export GRT_HOLD_LIMIT_PS_func = 15
+export GRT_HOLD_LIMIT_PS_capture = 18
+export GRT_HOLD_LIMIT_PS_shift = 6
+export GRT_HOLD_MARGIN_PS_func = 16
+export GRT_HOLD_MARGIN_PS_capture = 19
+export GRT_HOLD_MARGIN_PS_shift = 7
+# The top's hold cells at global route, as a share of its cell area, above which the stage stops: the
+# specification's limit is under 8% on the final database, and the aim is about 5% (C4: 3.77%).
+export GRT_HOLD_SHARE_LIMIT = 6
 # The functional session after the test modes' hold repair also repairs setup, with a margin for the
 # paths from the partitions into the top, which flat timing of C4 found 15 ps worse than the partition
 # model (-8.1 ps against +7.2 ps into u_reorder).

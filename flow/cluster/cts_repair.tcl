@@ -1,6 +1,7 @@
 source flow/common/summary.tcl
 source flow/common/layout_report.tcl
 source $::env(CLUSTER_FLOW)/groups.tcl
+source $::env(CLUSTER_FLOW)/hold_classes.tcl
 
 # The stage starts from the constraints as placement wrote them, so the mode's own file is read again.
 set ::clock_tree_built 1
@@ -227,12 +228,27 @@ repair_design_helper
 set ::clock_tree_built 1
 source $::env(CLUSTER_SDC)
 
-# setup at both corners, then hold in the functional mode with the hold cells free
+# Setup at both corners, then hold in the functional mode with the hold cells free, to the SDC's own
+# hold uncertainty only (HOLD_SLACK_MARGIN is 0): the global route repairs every mode again, each to its
+# own margin, with the global routes' parasitics, and a margin here would be spent twice.
 estimate_parasitics -placement
 repair_timing_helper -setup
+set hold_names_before [hold_cell_names $block]
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing_helper -hold
 set_dont_use $::env(HOLD_CELLS)
+set known [dict create]
+foreach name $hold_names_before {
+    dict set known $name 1
+}
+set hold_names_new {}
+foreach name [hold_cell_names $block] {
+    if {![dict exists $known $name]} {
+        lappend hold_names_new $name
+    }
+}
+utl::info FLW 958 "tree stage: hold cells added: [hold_class_line $block $hold_names_new]"
+utl::info FLW 959 "tree stage: [si_leaf_line $block]"
 
 detailed_placement
 check_placement -verbose

@@ -1,23 +1,30 @@
-# Repairs on the globally routed top in one mode a session (GRT_MODE), after the functional repairs of the
-# global-route stage (flow/common/route.tcl): hold in capture and in shift, whose paths no other mode
-# times, then setup and hold in func again, since hold cells on shared paths cost setup. Each session
-# reads the global routes that the database keeps, repairs with the global routes' parasitics, places the
-# new cells and routes their nets globally again. The detailed route then starts from this database.
+# Repairs on the globally routed top in one mode a session (GRT_MODE), after the global-route stage's own
+# session (flow/common/route.tcl), which repairs functional hold only to the SDC's uncertainty: hold in
+# shift, then in capture, then setup and hold in func, since hold cells on shared paths cost setup. Each
+# session reads the global routes that the database keeps, repairs with the global routes' parasitics,
+# places the new cells and routes their nets globally again. The detailed route then starts from this
+# database.
 #
-# C4 lost about 15.6 ps of hold at FF between the global and the detailed route (capture, +10.0 to
-# -5.6 ps), so hold is repaired with the measured loss plus 5 ps of margin (GRT_HOLD_MARGIN_PS).
+# Each mode's hold is repaired to the hold it lost from the global to the detailed route on C5 plus 5 ps
+# and 1 ps more (GRT_HOLD_MARGIN_PS_<mode>): func lost 9.2 ps, capture 13.2 and shift 0.8. The scan paths
+# (Q to SI of a top flop, into a partition's scan_in) are the shift mode's own: shift repairs them to its
+# margin, and func and capture, which time the same wires with the scan enable held low, repair them only
+# to the SDC's uncertainty. In those two modes the scan paths are first set aside by a hold false path,
+# which lives only in this session, the rest is repaired to the mode's margin, the false path is removed,
+# and a second repair with no margin takes any scan path that still misses.
 source $::env(SCRIPTS_DIR)/load.tcl
 # The design is loaded without constraints, since the mode's own file must not be read on top of the
 # functional one, whose case analysis and exceptions would stay in force.
 close [open $::env(RESULTS_DIR)/5_1_grt_unconstrained.sdc w]
 load_design 5_1_grt.odb 5_1_grt_unconstrained.sdc
 source flow/common/summary.tcl
+source $::env(CLUSTER_FLOW)/hold_classes.tcl
 if {![grt::have_routes]} {
     utl::error FLW 970 "global-route repair: the database holds no global routes"
 }
 
 set mode $::env(GRT_MODE)
-set margin $::env(GRT_HOLD_MARGIN_PS)
+set margin $::env(GRT_HOLD_MARGIN_PS_$mode)
 set ::clock_tree_built 1
 source $::env(CLUSTER_ROOT)/constraints/cluster/$mode.sdc
 set_propagated_clock [all_clocks]
@@ -29,12 +36,23 @@ set cells_before [llength [$block getInsts]]
 set hold_before [worst_slack -corner fast -min]
 set setup_before [worst_slack -corner slow -max]
 
+set hold_names_before [hold_cell_names $block]
+utl::info FLW 974 "global-route repair in $mode: hold cells before it: [hold_class_line $block $hold_names_before]"
+set scan_pins [concat [get_pins -hierarchical */SI] [get_pins -quiet u_partition_*/scan_in*]]
+
 global_route -start_incremental
 if {$mode eq "func"} {
     repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS)
 }
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $margin
+if {$mode eq "shift"} {
+    repair_timing -hold -hold_margin $margin
+} else {
+    set_false_path -hold -to $scan_pins
+    repair_timing -hold -hold_margin $margin
+    unset_path_exceptions -hold -to $scan_pins
+    repair_timing -hold -hold_margin 0
+}
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_$mode.rpt
@@ -44,4 +62,15 @@ estimate_parasitics -global_routing
 utl::info FLW 971 [format "global-route repair in %s: %d cells added; hold at FF %.1f -> %.1f ps, setup at SS %.1f -> %.1f ps" \
     $mode [expr {[llength [$block getInsts]] - $cells_before}] $hold_before [worst_slack -corner fast -min] \
     $setup_before [worst_slack -corner slow -max]]
+set known [dict create]
+foreach name $hold_names_before {
+    dict set known $name 1
+}
+set hold_names_new {}
+foreach name [hold_cell_names $block] {
+    if {![dict exists $known $name]} {
+        lappend hold_names_new $name
+    }
+}
+utl::info FLW 975 "global-route repair in $mode: hold cells added: [hold_class_line $block $hold_names_new]"
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

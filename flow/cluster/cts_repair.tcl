@@ -247,8 +247,8 @@ foreach name [hold_cell_names $block] {
         lappend hold_names_new $name
     }
 }
-utl::info FLW 958 "tree stage: hold cells added: [hold_class_line $block $hold_names_new]"
-utl::info FLW 959 "tree stage: [si_leaf_line $block]"
+utl::info FLW 990 "tree stage: hold cells added: [hold_class_line $block $hold_names_new]"
+utl::info FLW 991 "tree stage: [si_leaf_line $block]"
 
 detailed_placement
 check_placement -verbose

@@ -30,7 +30,7 @@ set setup [worst_slack -corner slow -max]
 set hold [worst_slack -corner fast -min]
 set scan_paths [find_timing_paths -path_delay min -corner fast -to $scan_pins -group_path_count 1 -sort_by_slack]
 if {![llength $scan_paths]} {
-    utl::error FLW 977 "global-route check: no timed hold path to the [llength $scan_pins] scan inputs"
+    utl::error FLW 995 "global-route check: no timed hold path to the [llength $scan_pins] scan inputs"
 }
 set scan_hold [get_property [lindex $scan_paths 0] slack]
 # the rest of the mode's paths, with the scan paths set aside
@@ -38,7 +38,7 @@ set_false_path -hold -to $scan_pins
 set other_hold [worst_slack -corner fast -min]
 unset_path_exceptions -hold -to $scan_pins
 if {[worst_slack -corner fast -min] != $hold} {
-    utl::error FLW 976 "global-route check: removing the session's false path did not restore the hold slack"
+    utl::error FLW 994 "global-route check: removing the session's false path did not restore the hold slack"
 }
 set hold_slow [worst_slack -corner slow -min]
 set setup_fast [worst_slack -corner fast -max]

@@ -37,7 +37,7 @@ set hold_before [worst_slack -corner fast -min]
 set setup_before [worst_slack -corner slow -max]
 
 set hold_names_before [hold_cell_names $block]
-utl::info FLW 974 "global-route repair in $mode: hold cells before it: [hold_class_line $block $hold_names_before]"
+utl::info FLW 992 "global-route repair in $mode: hold cells before it: [hold_class_line $block $hold_names_before]"
 set scan_pins [concat [get_pins -hierarchical */SI] [get_pins -quiet u_partition_*/scan_in*]]
 
 global_route -start_incremental
@@ -72,5 +72,5 @@ foreach name [hold_cell_names $block] {
         lappend hold_names_new $name
     }
 }
-utl::info FLW 975 "global-route repair in $mode: hold cells added: [hold_class_line $block $hold_names_new]"
+utl::info FLW 993 "global-route repair in $mode: hold cells added: [hold_class_line $block $hold_names_new]"
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -124,7 +124,7 @@ proc hold_cell_class { inst } {
     return top
 }
 
-set hold_classes {si input_port from_partition to_partition output_port top}
+set ::hold_classes {si input_port from_partition to_partition output_port top}
 
 # names of the hold cells in a block
 proc hold_cell_names { block } {

@@ -28,11 +28,16 @@ set out [open $report w]
 set failed {}
 set setup [worst_slack -corner slow -max]
 set hold [worst_slack -corner fast -min]
+# Capture's constraints disable the scan checks; shift and func time them, and in those an empty answer
+# stops the check.
 set scan_paths [find_timing_paths -path_delay min -corner fast -to $scan_pins -group_path_count 1 -sort_by_slack]
-if {![llength $scan_paths]} {
-    utl::error FLW 995 "global-route check: no timed hold path to the [llength $scan_pins] scan inputs"
+if {[llength $scan_paths]} {
+    set scan_hold [get_property [lindex $scan_paths 0] slack]
+} elseif {$mode eq "capture"} {
+    set scan_hold none
+} else {
+    utl::error FLW 995 "global-route check: no timed hold path to the [llength $scan_pins] scan inputs in $mode"
 }
-set scan_hold [get_property [lindex $scan_paths 0] slack]
 # the rest of the mode's paths, with the scan paths set aside
 set_false_path -hold -to $scan_pins
 set other_hold [worst_slack -corner fast -min]
@@ -47,14 +52,14 @@ set slew_ratio [sta::max_slew_check_slack_limit]
 set cap_ratio [sta::max_capacitance_check_slack_limit]
 puts $out [format "%-8s setup SS %8.1f ps  setup FF %8.1f ps  hold FF %8.1f ps  hold SS %8.1f ps" $mode $setup $setup_fast \
     $hold $hold_slow]
-puts $out [format "%-8s hold FF %8.1f ps on the scan paths (limit %s), %8.1f ps on the rest (limit %s)" $mode \
-    $scan_hold $scan_limit $other_hold $limit]
+puts $out [format "%-8s hold FF %8s ps on the scan paths (limit %s), %8.1f ps on the rest (limit %s)" $mode \
+    [expr {$scan_hold eq "none" ? "untimed" : [format %.1f $scan_hold]}] $scan_limit $other_hold $limit]
 puts $out [format "%-8s worst slew at %.1f%% of its limit, worst capacitance at %.1f%% of its limit" $mode \
     [expr {100.0 * (1.0 - $slew_ratio)}] [expr {100.0 * (1.0 - $cap_ratio)}]]
 if {$setup < 0} {
     lappend failed [format "setup %.1f ps at SS" $setup]
 }
-if {$scan_hold < $scan_limit} {
+if {$scan_hold ne "none" && $scan_hold < $scan_limit} {
     lappend failed [format "hold %.1f ps at FF on the scan paths, under %s ps" $scan_hold $scan_limit]
 }
 if {$other_hold < $limit} {

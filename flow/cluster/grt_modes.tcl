@@ -8,10 +8,11 @@
 # Each mode's hold is repaired to the hold it lost from the global to the detailed route on C5 plus 5 ps
 # and 1 ps more (GRT_HOLD_MARGIN_PS_<mode>): func lost 9.2 ps, capture 13.2 and shift 0.8. The scan paths
 # (Q to SI of a top flop, into a partition's scan_in) are the shift mode's own: shift repairs them to its
-# margin, and func and capture, which time the same wires with the scan enable held low, repair them only
-# to the SDC's uncertainty. In those two modes the scan paths are first set aside by a hold false path,
-# which lives only in this session, the rest is repaired to the mode's margin, the false path is removed,
-# and a second repair with no margin takes any scan path that still misses.
+# margin. Func times the same wires with the scan enable held low, and some of them arrive otherwise
+# there (C6 at global route: 0.1 ps in func where shift had 7.0 ps); capture's constraints disable the
+# scan checks. In those two modes the scan paths are first set aside by a hold false path, which lives
+# only in this session, the rest is repaired to the mode's margin, the false path is removed, and a second
+# repair to shift's margin takes any scan path that is still short of it.
 source $::env(SCRIPTS_DIR)/load.tcl
 # The design is loaded without constraints, since the mode's own file must not be read on top of the
 # functional one, whose case analysis and exceptions would stay in force.
@@ -51,7 +52,7 @@ if {$mode eq "shift"} {
     set_false_path -hold -to $scan_pins
     repair_timing -hold -hold_margin $margin
     unset_path_exceptions -hold -to $scan_pins
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS_shift)
 }
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement

@@ -76,7 +76,7 @@ cluster-cts:
 # repaired in shift (the scan paths among them) and in capture, and setup and hold in func, each to its
 # own margin in a session of its own, and every mode is judged before the detailed route
 # (flow/cluster/grt_modes.tcl, flow/cluster/grt_check.tcl).
-CLUSTER_GRT_REPAIR_MODES := shift capture func
+CLUSTER_GRT_REPAIR_MODES := shift capture func capture func
 cluster-grt:
 	rm -f $(CLUSTER_RESULTS)/[56]_* $(CLUSTER_RESULTS)/route.guide
 	$(call orfs,cluster,$(CLUSTER_CONFIG),do-grt)

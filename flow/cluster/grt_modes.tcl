@@ -7,12 +7,20 @@
 #
 # Each mode's hold is repaired to the hold it lost from the global to the detailed route on C5 plus 5 ps
 # and 1 ps more (GRT_HOLD_MARGIN_PS_<mode>): func lost 9.2 ps, capture 13.2 and shift 0.8. The scan paths
-# (Q to SI of a top flop, into a partition's scan_in) are the shift mode's own: shift repairs them to its
-# margin. Func times the same wires with the scan enable held low, and some of them arrive otherwise
-# there (C6 at global route: 0.1 ps in func where shift had 7.0 ps); capture's constraints disable the
-# scan checks. In those two modes the scan paths are first set aside by a hold false path, which lives
-# only in this session, the rest is repaired to the mode's margin, the false path is removed, and a second
-# repair to shift's margin takes any scan path that is still short of it.
+# (Q to SI of a top flop, into a partition's scan_in) are the shift mode's own and are repaired to shift's
+# margin in every mode that times them. In shift, OpenSTA passes no clock through a clock gate whose SE is
+# held at 1, so the registers behind the top's clock gates are unclocked there and their scan paths
+# untimed (signoff times them); func times the same wires with the gates clocking, and C6's first global
+# route found 776 of them short of shift's margin in func with none in shift. Capture's constraints
+# disable the scan checks. So in func and capture every path is first repaired to shift's margin, then
+# the scan paths are set aside by a hold false path, which lives only in this session, and the rest is
+# repaired to the mode's own margin. In that order a hold cell put on a scan path, which takes the scan
+# load off the flop's output and speeds its functional paths, is seen by the second repair.
+#
+# Hold cells that capture adds on paths it shares with func can cost func setup at SS (C6: -103 ps after
+# capture's session), and func's setup repair can then take capture's hold back (C6: 19.1 to 14.6 ps), so
+# capture and func run twice (CLUSTER_GRT_REPAIR_MODES), and func's setup repair keeps the hold cells in
+# place (-skip_buffer_removal).
 source $::env(SCRIPTS_DIR)/load.tcl
 # The design is loaded without constraints, since the mode's own file must not be read on top of the
 # functional one, whose case analysis and exceptions would stay in force.
@@ -43,16 +51,14 @@ set scan_pins [concat [get_pins -hierarchical */SI] [get_pins -quiet u_partition
 
 global_route -start_incremental
 if {$mode eq "func"} {
-    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS)
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -skip_buffer_removal
 }
 unset_dont_use $::env(HOLD_CELLS)
-if {$mode eq "shift"} {
-    repair_timing -hold -hold_margin $margin
-} else {
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS_shift)
+if {$mode ne "shift"} {
     set_false_path -hold -to $scan_pins
     repair_timing -hold -hold_margin $margin
     unset_path_exceptions -hold -to $scan_pins
-    repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS_shift)
 }
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement

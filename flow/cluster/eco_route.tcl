@@ -42,6 +42,21 @@ if {[file exists $free_pins]} {
     }
     close $stream
 }
+# The tree's nets carry the tree builder's non-default rule (double spacing). On a database read back
+# from disk the router holds their routed wires to it against the M2 rails, where the first route had not:
+# on the routed partition, with nothing changed, its first pass found 40 markers, every one a clock net of
+# the tree against VDD or VSS on M2, and on C5's top the repair stage's route kept 292 markers (261 on M2)
+# through its passes and stopped on pins without access points beside them. The rule only guides new
+# wires of the tree, which the repair stage never routes, and the kit's own spacing is what sign-off's
+# deck checks, so it is taken off before the route.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] != "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+utl::info FLW 996 "hold ECO route: non-default rule taken off $ndr_nets nets of the clock tree"
 set open [eco_global_route $block]
 utl::info FLW 983 "hold ECO route: $freed nets freed at pins without access, $open nets without wires"
 if {$open == 0} {

@@ -5,22 +5,33 @@ close [open $::env(RESULTS_DIR)/5_eco_unconstrained.sdc w]
 load_design 5_route.odb 5_eco_unconstrained.sdc
 set block [ord::get_db_block]
 
-# The incremental global route takes the nets changed within its session, so each net without wires is
-# taken off its pins and put back on them.
-proc eco_global_route { block } {
-    global_route -start_incremental
-    set open 0
+# Global routes for the nets without wires. The stock global route on a routed database routes only those
+# and keeps every other net's guides. The incremental global route used before gave 2 of C6's 14 such nets no
+# guides and routed nothing for them when called again (GRT-0009 "rerouting 0 nets"), and on a copy of C5
+# 12 of 30, which the detailed route then left without wires while it reported 0 markers. Every net
+# without wires must have guides here, and wires after the detailed route.
+proc eco_open_nets { block } {
+    set open {}
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] != "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
             continue
         }
-        set iterm [lindex [$net getITerms] 0]
-        $iterm disconnect
-        $iterm connect $net
-        incr open
+        lappend open $net
     }
-    global_route -end_incremental
     return $open
+}
+proc eco_global_route { block } {
+    set open [eco_open_nets $block]
+    if {![llength $open]} {
+        return 0
+    }
+    source $::env(CLUSTER_FLOW)/grt.tcl
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -verbose
+    set unguided [lmap net $open {expr {[llength [$net getGuides]] ? [continue] : [$net getName]}}]
+    if {[llength $unguided]} {
+        utl::error FLW 997 "hold ECO route: [llength $unguided] of [llength $open] nets without wires got no global route: [lrange $unguided 0 9]"
+    }
+    return [llength $open]
 }
 # The router can stop on a pin without an access point (DRT-1231) on a net that no repair touched, beside the
 # new cells. A failed route leaves the database's other wires removed, so the session then only names the pin
@@ -77,7 +88,11 @@ if {$failed} {
     }
     error "hold ECO route: $message"
 }
-# the route must end clean: a marker left here fails the stage, not only the sign-off
+# the route must end clean: a net left without wires or a marker fails the stage, not only the sign-off
+set unrouted [lmap net [eco_open_nets $block] {$net getName}]
+if {[llength $unrouted]} {
+    utl::error FLW 998 "hold ECO route: [llength $unrouted] nets without wires after the detailed route: [lrange $unrouted 0 9]"
+}
 set markers [detailed_route_num_drvs]
 if {$markers > 0} {
     orfs_write_db $::env(RESULTS_DIR)/5_eco_route_markers.odb

@@ -364,6 +364,59 @@ record is "C5: the top's third closure round" in the run records.
        worst +11.0 ps inside a partition; skew 96.4 ps, between two partitions' sinks, so not the 75 ps aimed at;
        insertion 489.1 ps.
 
+Hold margins and the repair stage
+---------------------------------
+
+C5 (the record "C5: the top's third closure round") passed every sign-off group of both top configurations, but its
+own hold cells were 8.23% of the top's cell area. W1 to W3 are the findings of a review of that round. Their fixes
+went into one rebuild of the top from the tree stage, C6, whose record is "C6: the top's fourth closure round".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 31 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The tree stage repaired hold to 24 ps and put 3,713 hold cells on the top, most on the Q-to-SI paths of its
+       chains, about one for each top scan flop: 3,888 hold cells, 8.23% of the top's cell area, against the
+       specification's under 8% at each level, while the routed top kept 14.8, 9.5 and 23.3 ps of hold at FF in
+       ``func``, ``capture`` and ``shift``.
+     - high
+     - The tree stage and the global route's own session repair hold only to the SDC's uncertainty; each mode is
+       repaired at the global route to C5's loss in that mode plus 5 ps (``func`` 15, ``capture`` 18, ``shift``
+       6 ps), and judged there against it; scan paths take ``shift``'s margin in every mode that times them. The
+       registers behind the top's clock gates are unclocked in the flow's ``shift`` session (OpenSTA passes no clock
+       through a gate with SE at 1), so their scan paths are repaired in ``func``, to ``shift``'s margin.
+     - C6: 1,377 hold cells, 3.09% of the top's cell area (final-database check ``hold_buffers_top``), 5.36% over
+       both levels; ``signoff`` ``slack`` at FF in every mode: +5.1 ps (``func``, a scan path), +7.2 ps (``capture``), +5.1 ps (``shift``) in the whole run of ``tfp_cluster``.
+   * - W2
+     - C5's flat skew at SS was 96.4 ps against 100 ps, from a partition's SRAM clock pin to a partition register;
+       the partition's own spread is 74 ps and the columns' pins differ by 17 ps.
+     - medium
+     - A rebuild of the top is judged by flat timing at the tree stage and stopped above 95 ps
+       (``FLAT_SKEW_STOP_PS``); balancing the partition's macro clocks with its registers is work after release 1.0.
+     - C6: 81.0 ps at SS at the tree stage (placement parasitics), 94.4 ps flat on the final databases (64.6 ps at
+       FF), again between two partitions' sinks. The stop at the tree stage does not bound the routed figure, which
+       came out 13.4 ps higher.
+   * - W3
+     - The repair stage's route had never run on a repair.
+     - medium
+     - Run once on a copy of C5's routed top, it showed two defects. Read back from disk, the router held the
+       tree's routed wires to the tree builder's non-default rule (double spacing) against the M2 rails and kept
+       292 markers (on the routed partition with nothing changed, 40, all tree nets; none with the rule taken off).
+       And the incremental global route left some of the nets without wires without guides (12 of 30 there, 2 of
+       14 on C6), which the detailed route then left open while it reported 0 markers. The stage now takes the rule
+       off before the route, gives the open nets the stock global route, and fails on a net left without guides or
+       wires.
+     - The repair stage on C6 (commit 84a1bba): 7 cells, all 14 nets routed, 47 markers after the first pass, 0
+       after the second, no open net on the final database (``signoff`` ``routing``, ``lvs`` and ``parasitics``:
+       pass in the whole run of ``tfp_cluster``; the first whole run on the stage's first version had failed all three on two open nets). On a copy of C5 at a 20 ps margin: 15 cells, all 30 nets routed, 0 markers, and its check then
+       failed on ``func`` setup (-57.2 ps) through a hold cell on an input port's path, which stays a listed weakness.
+
 Model findings
 --------------
 

@@ -178,3 +178,15 @@ macros, taps and fill.
      - 0
      - 4,381
      - ``closure_c5.rst``
+   * - C6
+     - cluster
+     - 84a1bba
+     - from the tree stage with each mode's own hold margin, the repair stage's route fixed: detailed route
+       0 markers, repair stage 7 cells routed clean; whole run of ``tfp_cluster`` with ``--record``
+     - +90.0
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 4,119
+     - ``closure_c6.rst``

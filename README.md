@@ -9,16 +9,20 @@ built in ASAP7 at 900 MHz as a top level, `tfp_cluster`, holding eight identical
 
 ![routed cluster top](doc/images/cluster_routed.png)
 
-**Status: not signed off.** The partition is routed to GDS with its views, and its full `signoff run` with
+**Status: the top's closure round C6 passes; release 1.0 is not built.** The partition is routed to GDS with its views, and its full `signoff run` with
 `--record` gives SIGNOFF PASS for both of its variants, on P5 and again on the clean rebuild S1, with the same
-figures. The top C5 (`runs/closure_c5.rst`) is C4 rebuilt from placement with the fixes of the closure review
-(design review, V1 to V4): the shift ports in tester bands under the specification's corrected shift budget, slew
-and hold repaired in every mode before the detailed route, and the top's registers clocked with the partitions'.
-It routed to 0 markers, its repair stage found nothing to repair, and its whole `signoff run` results are in the
-targets table below. The whole run of the shift configuration, `signoff run signoff/tfp_cluster_shift.toml --record`, gives SIGNOFF PASS on C5. So does the whole run of `signoff run signoff/tfp_cluster.toml --record`, on its second start: the first passed every group but `rebuilt`, whose built file, the bump sources, no stage of `make signoff` wrote (it now runs `cluster-ir-early`). The partition's two full runs (S1) stand, the partition being unchanged. The design is still not signed off as a whole: the project's own checks miss one item. Still open: the top's own hold buffers are 8.23% of its cell area against under 8%
-(6.07% over both levels), which fails the project's final-database check; flat skew is 96.4 ps at SS, within the
-100 ps limit but not at the 75 ps aimed at, set by the partition's own spread. Every open item is in
-`signoff/pending` with its figure and cause.
+figures. The top C6 (`runs/closure_c6.rst`) is C5 rebuilt from the tree stage on C5's placement with the hold
+margins of the design review's W1: hold repaired at the tree only to the SDC's uncertainty, and at the global route
+in each mode to that mode's measured loss plus 5 ps, the scan paths to `shift`'s margin. The top's own hold cells
+went from 8.23% to 3.09% of its cell area. Running the repair stage once on a copy of C5 (W3) showed two defects in
+its route, both fixed: the router held the tree's routed wires to the tree builder's non-default rule against the
+rails and did not converge, and the stage's incremental global route left some nets without guides, which the
+detailed route left open while reporting 0 markers. C6's repair stage added 7 hold cells and routed them clean.
+The whole run `signoff run signoff/tfp_cluster.toml --record` gives SIGNOFF PASS on C6 (30 passed); the whole run of `tfp_cluster_shift` was still running at this commit. The project's own checks, run as their parts, pass on C6's final databases, `hold_buffers_top` among them; `ir-table`, which reads the whole runs of both configurations, waits for the second. Still open: flat skew is 94.4 ps at SS against the 100 ps limit, set by the partition's own spread
+from its macros to its registers (74 ps), which the top cannot change; and the repair stage fails its check, rather
+than finishing, when it must put hold cells on input-port paths that cost functional setup once routed (a 20 ps
+repair on a copy of C5: -57.2 ps). Release 1.0, a clean build with `--release` runs, has not been made.
+`signoff/pending` holds only the early run's two rows, each with its reason.
 
 **RTL freeze.** The RTL is frozen from commit ea733b8. A later change to `rtl/` needs a reason from a report, a
 review or a failing test, named in its commit message. Coverage runs in CI. No RTL changed after the freeze: the
@@ -27,7 +31,7 @@ delay line's SLVT stages and the SLVT root cells are swapped and added by the fl
 ## Targets and measured results
 
 Figures are from the runs named in the last column; the records in `runs/` give the commit and the report lines.
-P5 is the partition's clean rebuild, C5 the top rebuilt from placement at commit 853a70f (`runs/closure_c5.rst`),
+P5 is the partition's clean rebuild, C5 the top rebuilt from placement at commit 853a70f (`runs/closure_c5.rst`), C6 the top rebuilt from the tree stage at commits f268e7f to 84a1bba (`runs/closure_c6.rst`),
 C1 the top's first synthesis, K1 the project's own checks.
 
 | Target (requirement) | Limit | Measured | Run |
@@ -36,32 +40,32 @@ C1 the top's first synthesis, K1 the project's own checks.
 | latency without contention | at most 16 cycles | 13 cycles | bench run `latency` |
 | partition setup at SS | 1.111 ns, every mode | WNS +12.4 ps, TNS 0; every mode and corner passes (signoff) | P5 |
 | partition hold at FF | clean in every mode | +1.7 ps, at a `scan_in` port; every mode passes (signoff) | P5 |
-| top setup | 1.111 ns, every mode | `func` +34.9 ps at SS, `shift` +267.9 ps (outputs against the tester's strobe band) and `capture` +1.539 ns at SS (signoff); flat `func` +11.0 ps at SS (C4: -8.1 ps into `u_reorder`) | C5 |
-| top hold | clean in every mode | `func` +22.1 ps, `capture` +18.0 ps and `shift` +23.1 ps at FF (signoff); flat: `func` +3.0, `capture` +7.3, `shift` +7.3 ps at FF, each inside a partition | C5 |
-| core clock insertion | at most 595 ps | 489.1 ps at SS, 325.8 ps at FF (flat, both levels' routed netlists) | C5 |
-| core clock skew | within 100 ps | 96.4 ps at SS, 66.6 ps at FF (flat), between two partitions' sinks; the 75 ps aimed at is not reached | C5 |
-| hold buffers | under 8% of cell area | partition 5.71%; **top 8.23%**, 6.07% over both levels | P5, C5 |
-| SLVT cells | at most 32% | partition 11.2%; top 23.7%, 12.9% over both levels | P5, C5 |
-| scan chains | at most 600 flops, within 5% | 170 chains of 204 to 212 flops, 3.92% apart; the scan simulation shifts 112,370 bits through all of them with none wrong, at the tester's nominal times | C5 |
-| stagger groups | each at most 30% of scan flops | 26.6%, 24.7%, 22.3%, 26.4% | C5 |
-| stagger gaps | at least 0.5 ns, every corner | 506.3 ps at SS and 574.1 ps at FF at least (routed top, its SPEF) | C5 |
+| top setup | 1.111 ns, every mode | `func` +90.0 ps at SS, `shift` +294.6 ps (outputs against the tester's strobe band) and `capture` +1.518 ns at SS (signoff); flat `func` +11.4 ps at SS, inside a partition | C6 |
+| top hold | clean in every mode | `func` +5.1 ps, `capture` +7.2 ps and `shift` +5.1 ps at FF (signoff; `func` and `shift` on one scan path); flat: `func` +3.4 ps inside a partition, `capture` +5.7, `shift` +5.4 ps at FF | C6 |
+| core clock insertion | at most 595 ps | 487.3 ps at SS, 324.3 ps at FF (flat, both levels' routed netlists) | C6 |
+| core clock skew | within 100 ps | 94.4 ps at SS, 64.6 ps at FF (flat), between two partitions' sinks, set by the partition's own spread (74 ps) and the columns' pins (17.2 ps); the 75 ps aimed at is not reached | C6 |
+| hold buffers | under 8% of cell area | partition 5.71%; top 3.09% (C5: 8.23%), 5.36% over both levels | P5, C6 |
+| SLVT cells | at most 32% | partition 11.2%; top 25.8%, 13.1% over both levels | P5, C6 |
+| scan chains | at most 600 flops, within 5% | 170 chains of 204 to 212 flops, 3.92% apart; the scan simulation shifts 112,370 bits through all of them with none wrong, at the tester's nominal times | C6 |
+| stagger groups | each at most 30% of scan flops | 26.6%, 24.7%, 22.3%, 26.4% | C6 |
+| stagger gaps | at least 0.5 ns, every corner | 516.1 ps at SS and 571.7 ps at FF at least (routed top, its SPEF) | C6 |
 | partition floorplan | 3:2 at 54% | 154.332 x 102.870 um, 15,876 um2, 53.2% routed | P5 |
-| top floorplan | 2:1, channels at most 12 um | 673.328 x 336.664 um, 226,685 um2, 11.988 um channels | C5 |
-| pin edges | descriptors west, verdicts east, APB and scan south | as required, every pin inside the die | C5 |
-| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power | as required; top: 0 router markers, signoff `routing` and `drc` pass | P5, C5 |
-| static IR, func | partition 0.4%, top 2.0%; 3% over both at 1.25 times the load | partition 0.345% VDD, 0.347% VSS at 39.9 mW; top 1.217% VDD, 1.210% VSS at 324.5 mW; both levels at 1.25 times: 1.952% and 1.946% (`doc/ir_drop.rst`) | P5, C5 |
+| top floorplan | 2:1, channels at most 12 um | 673.328 x 336.664 um, 226,685 um2, 11.988 um channels | C6 |
+| pin edges | descriptors west, verdicts east, APB and scan south | as required, every pin inside the die | C6 |
+| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power | as required; top: 0 router markers after the route and after the repair stage, signoff `routing`, `lvs` and `drc` pass | P5, C6 |
+| static IR, func | partition 0.4%, top 2.0%; 3% over both at 1.25 times the load | partition 0.345% VDD, 0.347% VSS at 39.9 mW; top 1.217% VDD, 1.210% VSS at 324.5 mW (C6, the same as C5); both levels at 1.25 times: 1.952% and 1.946% (`doc/ir_drop.rst`, from C5) | P5, C6 |
 | static IR, shift | same limits; 3% over both | partition 0.116% VDD, 0.117% VSS at 17.2 mW; top 0.526% and 0.524% at 146.2 mW; both levels 0.642% and 0.641% | P5, C5 |
 | partition size | planned 27,000 cells | 22,621 synthesized with `CONTEXTS` = 12, 16% under | P5 |
-| top size | planned 17,000 cells | 24,907 synthesized, 47% over; 22,095 logic cells, buffers and ties aside | C4, C5 (same netlist) |
+| top size | planned 17,000 cells | 24,907 synthesized, 47% over; 22,095 logic cells, buffers and ties aside | C4, C5, C6 (same netlist) |
 | SRAMs | 64 | 64 (eight a partition) | RTL |
 
 Bench, coverage and mutants pass at both levels (`make ci-function`): the ten bench runs pass on the RTL, coverage is
 99.6% of lines and 99.1% of branches, and the mutant bars are met at both levels, with the survivors listed in
-`runs/function_1.rst`. On C5 the project's own checks (`make checks`, run as its parts) passed but one item: the
-four-state reset simulation, the scan simulation of both levels through all 19 and 170 chains at the tester's
-nominal times, the floorplan checks, flat timing in all three modes at SS and FF (and TT in `shift`) with insertion
-and skew, and the stagger gaps at both corners pass; the final-database check fails `hold_buffers_top` (8.23% against
-under 8%). The specification's models (`make model`) pass.
+`runs/function_1.rst`. On C6 the project's own checks, run as their parts, pass: the four-state reset simulation,
+the scan simulation of both levels through all 19 and 170 chains at the tester's nominal times, the floorplan and
+final-database checks (`hold_buffers_top` 3.09%), flat timing in all three modes at SS and FF (and TT in `shift`)
+with insertion and skew, and the stagger gaps at both corners; `ir-table` waits for the whole runs of both
+configurations. The specification's models (`make model`) pass.
 
 ## Layout
 
@@ -105,9 +109,11 @@ for the Murphi models. The ASAP7 platform of OpenROAD-flow-scripts is used as in
 
 `make signoff` takes more than one eight-hour session on this machine's 15 cores. In S1 the partition took 49 min
 to GDS and 2 min for its views. The top's stages in C5 took: placement 13 min (with synthesis rerun), clock tree
-16 min, global route with the repairs and judgement of every mode 17 min, detailed route 79 min, the repair stage
-10 min (it found nothing to repair) and the last stage 14 min. The partition's full runs took 40 and 36 minutes on
-three jobs each; the top's whole runs took 72 minutes for `tfp_cluster_shift` on 7 jobs beside another run, and 64 for `tfp_cluster` on 8 jobs, about 35 to 40 minutes of each in `drc`. A cut-off run resumes at a stage with
+16 min, global route 17 min, detailed route 79 min, the repair stage 10 min (it found nothing to repair) and the
+last stage 14 min. In C6, from the tree stage: clock tree 12 min, global route with the repairs and judgement of
+every mode 15 min, detailed route 48 min, the repair stage 31 min (7 hold cells, its route 15 min, beside another
+route) and the last stage 10 min. The partition's full runs took 40 and 36 minutes on
+three jobs each; the top's whole runs took 72 minutes for `tfp_cluster_shift` on 7 jobs beside another run, and 64 for `tfp_cluster` on 8 jobs, about 35 to 40 minutes of each in `drc` (C5). A cut-off run resumes at a stage with
 `make signoff SIGNOFF_FROM=stage`, for example `SIGNOFF_FROM=cluster-eco`, from what `build/` holds. The sign-off
 runs of `make signoff` run one after another: two whole runs of the top side by side ran out of the machine's
 47 GB of memory.

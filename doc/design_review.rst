@@ -392,7 +392,7 @@ went into one rebuild of the top from the tree stage, C6, whose record is "C6: t
        registers behind the top's clock gates are unclocked in the flow's ``shift`` session (OpenSTA passes no clock
        through a gate with SE at 1), so their scan paths are repaired in ``func``, to ``shift``'s margin.
      - C6: 1,377 hold cells, 3.09% of the top's cell area (final-database check ``hold_buffers_top``), 5.36% over
-       both levels; ``signoff`` ``slack`` at FF in every mode: +5.1 ps (``func``, a scan path), +7.2 ps (``capture``), +5.1 ps (``shift``) in the whole run of ``tfp_cluster``.
+       both levels; ``signoff`` ``slack`` at FF in every mode: +5.1 ps (``func``, a scan path), +7.2 ps (``capture``), +5.1 ps (``shift``) in the whole runs of ``tfp_cluster`` and ``tfp_cluster_shift``, both SIGNOFF PASS.
    * - W2
      - C5's flat skew at SS was 96.4 ps against 100 ps, from a partition's SRAM clock pin to a partition register;
        the partition's own spread is 74 ps and the columns' pins differ by 17 ps.
@@ -414,7 +414,7 @@ went into one rebuild of the top from the tree stage, C6, whose record is "C6: t
        wires.
      - The repair stage on C6 (commit 84a1bba): 7 cells, all 14 nets routed, 47 markers after the first pass, 0
        after the second, no open net on the final database (``signoff`` ``routing``, ``lvs`` and ``parasitics``:
-       pass in the whole run of ``tfp_cluster``; the first whole run on the stage's first version had failed all three on two open nets). On a copy of C5 at a 20 ps margin: 15 cells, all 30 nets routed, 0 markers, and its check then
+       pass in both whole runs of the top; the first whole run on the stage's first version had failed all three on two open nets). On a copy of C5 at a 20 ps margin: 15 cells, all 30 nets routed, 0 markers, and its check then
        failed on ``func`` setup (-57.2 ps) through a hold cell on an input port's path, which stays a listed weakness.
 
 Model findings

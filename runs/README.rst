@@ -182,7 +182,7 @@ macros, taps and fill.
      - cluster
      - 84a1bba
      - from the tree stage with each mode's own hold margin, the repair stage's route fixed: detailed route
-       0 markers, repair stage 7 cells routed clean; whole run of ``tfp_cluster`` with ``--record``
+       0 markers, repair stage 7 cells routed clean; whole runs of both configurations with ``--record``
      - +90.0
      - 0
      - +5.1

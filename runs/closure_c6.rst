@@ -5,8 +5,8 @@ C6 is C5 rebuilt from the tree stage on C5's placement, with the partition of P5
 changes the hold margins and nothing else that shapes the layout: C5 (``closure_c5.rst``) passed every sign-off group
 of both top configurations, but its own hold cells were 8.23% of the top's cell area against the specification's
 under 8% at each level. A second change, to the repair stage's route, came from running that stage once on a copy of
-C5's routed top. The stages ran from the project's own shell on this machine's 15 cores; the detailed route ran with
-nothing heavy beside it but two-thread router probes of the partition, each under 10 GB.
+C5's routed top. The stages ran from the project's own shell on this machine's 15 cores; beside the detailed route ran
+two- and three-thread router probes of the partition (each under 10 GB) and CI at the lowest priority.
 
 .. list-table::
    :header-rows: 1
@@ -542,6 +542,24 @@ unchanged partition, passed in the same session.
    PASS slvt_cluster: 29274 of 223793 cells SLVT, 13.08%, limit 32%
 
 The whole run of ``tfp_cluster_shift`` (``--record``, 8 jobs) was started at 01:43, once ``tfp_cluster`` had only
-``drc`` left, as in C5, where that overlap ran within the machine's memory. It was still running when this record
-was first committed.
+``drc`` left, as in C5, where that overlap ran within the machine's memory; it overlapped that ``drc`` for 24 minutes
+and CI at the lowest priority for 13:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3031 s
+   SIGNOFF PASS tfp_cluster_shift: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It took 3,040 s. Its timing figures equal the other run's (the three modes are the same in both configurations); its
+own are the shift workload's power, 146.08 mW (C5 146.2), and drop:
+
+.. code-block:: text
+
+   drop/VDD 0.52586 % (at most 2), 3.68 mV at u_partition_6 (586.158, 273.831)
+   drop/VSS 0.52386 % (at most 2), 3.67 mV at u_partition_5 (419.838, 63.217)
+
+``make ir-doc`` on C6's two whole runs and P5's (S1) then gives ``ir_table: PASS``, with the same drops as C5 to the
+digits of ``doc/ir_table.rst`` and the shift power at 146.1 mW.
+
+So ``make checks`` passes on C6 in all its parts, and both whole runs of the top give SIGNOFF PASS.
 

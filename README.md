@@ -9,16 +9,16 @@ built in ASAP7 at 900 MHz as a top level, `tfp_cluster`, holding eight identical
 
 ![routed cluster top](doc/images/cluster_routed.png)
 
-**Status: the top's closure round C6 passes; release 1.0 is not built.** The partition is routed to GDS with its views, and its full `signoff run` with
+**Status: both levels give SIGNOFF PASS in their whole runs (partition S1, top C6) and the project's checks pass; release 1.0 is not built yet.** The partition is routed to GDS with its views, and its full `signoff run` with
 `--record` gives SIGNOFF PASS for both of its variants, on P5 and again on the clean rebuild S1, with the same
 figures. The top C6 (`runs/closure_c6.rst`) is C5 rebuilt from the tree stage on C5's placement with the hold
 margins of the design review's W1: hold repaired at the tree only to the SDC's uncertainty, and at the global route
 in each mode to that mode's measured loss plus 5 ps, the scan paths to `shift`'s margin. The top's own hold cells
-went from 8.23% to 3.09% of its cell area. Running the repair stage once on a copy of C5 (W3) showed two defects in
+went from 8.23% to 3.09% of its cell area. Running the repair stage on copies of C5 (W3) showed two defects in
 its route, both fixed: the router held the tree's routed wires to the tree builder's non-default rule against the
 rails and did not converge, and the stage's incremental global route left some nets without guides, which the
 detailed route left open while reporting 0 markers. C6's repair stage added 7 hold cells and routed them clean.
-The whole run `signoff run signoff/tfp_cluster.toml --record` gives SIGNOFF PASS on C6 (30 passed); the whole run of `tfp_cluster_shift` was still running at this commit. The project's own checks, run as their parts, pass on C6's final databases, `hold_buffers_top` among them; `ir-table`, which reads the whole runs of both configurations, waits for the second. Still open: flat skew is 94.4 ps at SS against the 100 ps limit, set by the partition's own spread
+The whole run `signoff run signoff/tfp_cluster.toml --record` gives SIGNOFF PASS on C6 (30 passed); so does `signoff run signoff/tfp_cluster_shift.toml --record` (29 passed). The project's own checks, run as their parts, pass on C6's final databases, `hold_buffers_top` among them, and `ir-table` on its whole runs. Still open: flat skew is 94.4 ps at SS against the 100 ps limit, set by the partition's own spread
 from its macros to its registers (74 ps), which the top cannot change; and the repair stage fails its check, rather
 than finishing, when it must put hold cells on input-port paths that cost functional setup once routed (a 20 ps
 repair on a copy of C5: -57.2 ps). Release 1.0, a clean build with `--release` runs, has not been made.
@@ -53,8 +53,8 @@ C1 the top's first synthesis, K1 the project's own checks.
 | top floorplan | 2:1, channels at most 12 um | 673.328 x 336.664 um, 226,685 um2, 11.988 um channels | C6 |
 | pin edges | descriptors west, verdicts east, APB and scan south | as required, every pin inside the die | C6 |
 | routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power | as required; top: 0 router markers after the route and after the repair stage, signoff `routing`, `lvs` and `drc` pass | P5, C6 |
-| static IR, func | partition 0.4%, top 2.0%; 3% over both at 1.25 times the load | partition 0.345% VDD, 0.347% VSS at 39.9 mW; top 1.217% VDD, 1.210% VSS at 324.5 mW (C6, the same as C5); both levels at 1.25 times: 1.952% and 1.946% (`doc/ir_drop.rst`, from C5) | P5, C6 |
-| static IR, shift | same limits; 3% over both | partition 0.116% VDD, 0.117% VSS at 17.2 mW; top 0.526% and 0.524% at 146.2 mW; both levels 0.642% and 0.641% | P5, C5 |
+| static IR, func | partition 0.4%, top 2.0%; 3% over both at 1.25 times the load | partition 0.345% VDD, 0.347% VSS at 39.9 mW; top 1.217% VDD, 1.210% VSS at 324.5 mW (C6, the same as C5); both levels at 1.25 times: 1.952% and 1.946% (`doc/ir_drop.rst`) | P5, C6 |
+| static IR, shift | same limits; 3% over both | partition 0.116% VDD, 0.117% VSS at 17.2 mW; top 0.526% and 0.524% at 146.1 mW; both levels 0.642% and 0.641% | P5, C6 |
 | partition size | planned 27,000 cells | 22,621 synthesized with `CONTEXTS` = 12, 16% under | P5 |
 | top size | planned 17,000 cells | 24,907 synthesized, 47% over; 22,095 logic cells, buffers and ties aside | C4, C5, C6 (same netlist) |
 | SRAMs | 64 | 64 (eight a partition) | RTL |
@@ -64,8 +64,7 @@ Bench, coverage and mutants pass at both levels (`make ci-function`): the ten be
 `runs/function_1.rst`. On C6 the project's own checks, run as their parts, pass: the four-state reset simulation,
 the scan simulation of both levels through all 19 and 170 chains at the tester's nominal times, the floorplan and
 final-database checks (`hold_buffers_top` 3.09%), flat timing in all three modes at SS and FF (and TT in `shift`)
-with insertion and skew, and the stagger gaps at both corners; `ir-table` waits for the whole runs of both
-configurations. The specification's models (`make model`) pass.
+with insertion and skew, the stagger gaps at both corners, and the IR table from the whole runs. The specification's models (`make model`) pass.
 
 ## Layout
 

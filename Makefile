@@ -6,7 +6,7 @@ JOBS ?= 8
 # for example --record, which writes each sign-off run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: all ci ci-function ci-flow bench cases model clean signoff signoff-runs
+.PHONY: all ci ci-function ci-flow bench cases model clean signoff
 
 all: partition-place cluster-place
 
@@ -44,37 +44,42 @@ ci-flow:
 ci: ci-function ci-flow
 
 # Both levels from a clean checkout to GDS and views, then the full sign-off of each level and its shift
-# variant, then the project's own checks. Every run is made even when one before it fails, so that one
-# pass lists every miss, and the target fails if any of them did.
+# variant, each a stage of its own, then the project's own checks. Every sign-off run and the checks are
+# made even when one before them fails, so that one pass lists every miss, and the target fails if any of
+# them did; a stage before them that fails stops the target.
 # Each stage is a make of its own, which chooses the partition's views and netlist from what build/ holds
 # when it starts; the values chosen here, before the partition is routed, are not passed on to it.
 # cluster-ir-early writes the bump sources from the top's grid, which the top's sign-off compares with the
 # committed signoff/tfp_cluster_bumps.toml ([[rebuilt]]).
 # Each stage's wall time goes to build/signoff_times.log. A run cut off resumes at a stage with
-# SIGNOFF_FROM=stage, which skips the stages before it and takes their results from build/.
+# SIGNOFF_FROM=stage, which skips the stages before it and takes their results from build/; a cut inside
+# the sign-off runs loses only the run that was cut off.
+SIGNOFF_CONFIGS = tfp_partition tfp_partition_shift tfp_cluster tfp_cluster_shift
 SIGNOFF_STAGES = partition-final partition-views cluster-place cluster-ir-early cluster-cts cluster-grt cluster-route cluster-eco \
-  cluster-final views signoff-runs
+  cluster-final views $(addprefix signoff-,$(SIGNOFF_CONFIGS)) signoff-checks
 SIGNOFF_FROM ?= $(firstword $(SIGNOFF_STAGES))
 signoff:
 	mkdir -p build
 	test -n "$(filter $(SIGNOFF_FROM),$(SIGNOFF_STAGES))" || { echo "SIGNOFF_FROM: no stage $(SIGNOFF_FROM)"; exit 1; }
-	started=0; \
+	started=0; failed=0; \
 	for stage in $(SIGNOFF_STAGES); do \
 	  test $$stage = $(SIGNOFF_FROM) && started=1; \
 	  test $$started -eq 1 || { echo "$$stage skipped, resuming at $(SIGNOFF_FROM)" | tee -a build/signoff_times.log; continue; }; \
 	  start=$$(date +%s); env -u CLUSTER_VIEWS -u CLUSTER_PARTITION_NETLIST $(MAKE) $$stage; status=$$?; \
 	  echo "$$stage $$(( $$(date +%s) - start )) s, exit $$status" | tee -a build/signoff_times.log; \
-	  test $$status -eq 0 || test $$stage = signoff-runs || exit $$status; \
-	done
-
-signoff-runs:
-	status=0; \
-	for config in tfp_partition tfp_partition_shift tfp_cluster tfp_cluster_shift; do \
-	  signoff run signoff/$$config.toml -j $(JOBS) $(SIGNOFF_FLAGS) > build/signoff_$$config.log 2>&1 || status=1; \
-	  tail -n 3 build/signoff_$$config.log; \
+	  case $$stage in signoff-*) test $$status -eq 0 || failed=1;; *) test $$status -eq 0 || exit $$status;; esac; \
 	done; \
-	$(MAKE) -k checks || status=1; \
-	exit $$status
+	exit $$failed
+
+# One sign-off run of a configuration; its log is build/signoff_NAME.log, its reports build/signoff/NAME/.
+.PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) signoff-checks
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
+	mkdir -p build
+	signoff run signoff/$*.toml -j $(JOBS) $(SIGNOFF_FLAGS) > build/signoff_$*.log 2>&1; \
+	status=$$?; tail -n 3 build/signoff_$*.log; exit $$status
+
+signoff-checks:
+	$(MAKE) -k checks
 
 # Hand-off views of each level from its routed database: the GDS as built, then parasitics, abstract and
 # netlist in one session, each mode's SDC in a session with every corner, and each mode's timing model in a

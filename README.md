@@ -100,7 +100,7 @@ for the Murphi models. The ASAP7 platform of OpenROAD-flow-scripts is used as in
 | `make views` | the hand-off views of both levels from their routed databases (`build/views/`), checked by `scripts/check_views.sh` |
 | `make checks` | the project's own checks (`scripts/checks.mk`): `four-state`, `scan-sim-partition`, `scan-sim-cluster`, `checks-partition`, `checks-cluster`, `flat-timing`, `stagger-routed`, `ir-table` |
 | `make ir-doc` | the IR table of `doc/ir_drop.rst` and the top's IR maps from the full runs under `build/signoff` |
-| `make signoff` | both levels from a clean checkout to GDS, the views, the full `signoff run` of each level and shift variant, and `make checks`; it runs outside CI. Each stage's wall time goes to `build/signoff_times.log`, and `SIGNOFF_FROM=stage` resumes a cut-off run at that stage from what `build/` holds |
+| `make signoff` | both levels from a clean checkout to GDS, the views, the full `signoff run` of each level and shift variant (stages `signoff-tfp_partition`, `signoff-tfp_partition_shift`, `signoff-tfp_cluster`, `signoff-tfp_cluster_shift`), and `make checks` (stage `signoff-checks`); it runs outside CI. Each stage's wall time goes to `build/signoff_times.log`, and `SIGNOFF_FROM=stage` resumes a cut-off run at that stage from what `build/` holds |
 | `make model` | the Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
@@ -113,6 +113,6 @@ last stage 14 min. In C6, from the tree stage: clock tree 12 min, global route w
 every mode 15 min, detailed route 48 min, the repair stage 31 min (7 hold cells, its route 15 min, beside another
 route) and the last stage 10 min. The partition's full runs took 40 and 36 minutes on
 three jobs each; the top's whole runs took 72 minutes for `tfp_cluster_shift` on 7 jobs beside another run, and 64 for `tfp_cluster` on 8 jobs, about 35 to 40 minutes of each in `drc` (C5). A cut-off run resumes at a stage with
-`make signoff SIGNOFF_FROM=stage`, for example `SIGNOFF_FROM=cluster-eco`, from what `build/` holds. The sign-off
+`make signoff SIGNOFF_FROM=stage`, for example `SIGNOFF_FROM=cluster-eco` or `SIGNOFF_FROM=signoff-tfp_cluster`, from what `build/` holds; each sign-off run is a stage of its own, so a cut loses only the run that was cut off. The sign-off
 runs of `make signoff` run one after another: two whole runs of the top side by side ran out of the machine's
 47 GB of memory.

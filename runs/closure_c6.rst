@@ -384,9 +384,25 @@ The detailed route ended with 0 markers after 2,813 s, 637,239 um of wire (C5: 4
 the routed top before the repair stage (the flow's timing with the routes' extracted parasitics): ``func`` -1.6 ps,
 ``capture`` 3.7 ps, ``shift`` 5.4 ps, against 7.0, 19.4 and 7.0 ps at the global route. So ``func`` lost 8.6 ps,
 ``capture`` 15.7 ps and ``shift`` 1.6 ps; ``capture`` lost more than C5's 13.2 ps, and ``func``'s worst path after
-the route is not one that C5's loss figures covered (which path it was is not recorded: the parasitics of the routed
-database before the repair were overwritten by the stage's second extraction). The repair stage
-(``CLUSTER_ECO_HOLD_MARGIN_PS`` = 5) took them:
+the route is not one that C5's loss figures covered. The repair stage (``CLUSTER_ECO_HOLD_MARGIN_PS`` = 5) took
+them, below. The stage's logs give only one slack a mode, and each mode's "before" is taken after the modes repaired
+ahead of it; its second extraction overwrites the routed parasitics. The paths were named afterwards by
+``make cluster-pre-repair-hold`` (``scripts/pre_repair_hold.tcl``, 158 s), which extracts the routed database that
+the stage keeps (``5_route_routed.odb``) and reports each mode on it alone:
+
+.. code-block:: text
+
+   func     hold FF     -1.6 ps   setup SS     88.9 ps
+   capture  hold FF     -6.7 ps   setup SS   1518.2 ps
+   shift    hold FF      3.5 ps   setup SS    294.6 ps
+
+The worst hold path is the same input port's in ``func`` and ``capture``: ``time_base[36]`` through ``input424`` to
+``u_ingress/time_now_base[26]`` (-1.6 and -6.7 ps), with ``time_base[15]`` and ``time_base[20]`` next in ``capture``
+(-1.7 and -1.5 ps); in ``shift`` it is ``u_reorder/entry_result[294]`` to ``entry_result[444]`` (3.5 ps). So
+``capture``'s 3.7 ps and ``shift``'s 5.4 ps below are after ``func``'s five cells, which mended the ``time_base``
+paths in every mode; on the routed database alone ``capture`` had lost 26.1 ps and ``shift`` 3.5 ps from the global
+route, and the loss is on input-port paths, where the global route's parasitics and the extracted routes differ most
+at the ports:
 
 .. code-block:: text
 

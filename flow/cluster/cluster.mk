@@ -129,6 +129,19 @@ cluster-eco:
 	  $(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CLUSTER_FLOW)/eco_check.tcl RUN_LOG_NAME_STEM=5_7_eco_check_$$mode ECO_MODE=$$mode) || exit 1; \
 	done
 
+# Not a stage of the flow: the worst hold paths at FF and setup path at SS of each mode on the routed top
+# before the repair stage (5_route_routed.odb, which the stage keeps), to name the paths that the repair took.
+# Reports in build/cluster/pre_repair/.
+.PHONY: cluster-pre-repair-hold
+cluster-pre-repair-hold:
+	mkdir -p $(CLUSTER_BUILD)/pre_repair
+	$(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CURDIR)/scripts/pre_repair_hold.tcl \
+	  RUN_LOG_NAME_STEM=9_pre_repair_extract PROBE_STEP=extract PROBE_DIR=$(CLUSTER_BUILD)/pre_repair)
+	for mode in $(CLUSTER_ECO_MODES); do \
+	  $(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CURDIR)/scripts/pre_repair_hold.tcl \
+	    RUN_LOG_NAME_STEM=9_pre_repair_$$mode PROBE_STEP=report PROBE_MODE=$$mode PROBE_DIR=$(CLUSTER_BUILD)/pre_repair) || exit 1; \
+	done
+
 # fill, final timing, the GDS and the routed picture
 cluster-final:
 	rm -f $(CLUSTER_RESULTS)/6_*

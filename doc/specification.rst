@@ -724,7 +724,7 @@ outlines of its macros over the core.
      - 1,685.4 um2
    * - macros
      - 4,646.0 um2
-   * - standard cells, about 27,000
+   * - standard cells, first estimate about 27,000
      - 3,200 um2
    * - hold buffers, reserve
      - 460 um2
@@ -763,8 +763,8 @@ The width is 2 x 10 + 4 x 152 + 3 x 12 = 664 um, so the 2:1 die is about 664 by 
 
 The spine holds the top logic, each unit in or next to the quarter of its clock group. Ingress, hash and overflow
 table (group 0) are at its west end, dispatch and management (group 1) east of them, the APB target (group 1 in the test
-modes) and clock control at the centre, and the reorder buffer (group 3) at the east end. The top's 17,000 cells take about
-2,000 um2 of the spine's 70,000 um2, and its free area holds decap cells. The vertical channels carry only buffers
+modes) and clock control at the centre, and the reorder buffer (group 3) at the east end. The top's 25,000 cells take about
+4,100 um2 of the spine's 70,000 um2, and its free area holds decap cells. The vertical channels carry only buffers
 and the south pins' wires.
 
 .. list-table::
@@ -936,21 +936,30 @@ is the length of the shift delay line (``DELAY_STAGES``), which waits until the 
 Planned and measured sizes
 --------------------------
 
-The planned sizes are the plan's estimates. The measured figures come from the flow's synthesis at SS and the
-placement run P2 of the partition (the run records give the reports).
+The first plan estimated about 27,000 cells a partition and 17,000 at the top, about 233,000 placed cells over both
+levels. The planned sizes are now the measured ones, since the design is at its largest context count and nothing is
+padded or cut to meet an estimate: about 22,600 cells a partition and 25,000 at the top, about 224,000 placed cells
+over both levels (4% under the first estimate). The ceilings stay. The measured figures come from the flow's
+synthesis at SS, the placement run P2 of the partition and the final databases of the release build (the run
+records give the reports; "Chaiya-TFP release 1.0 notes" gives the release build's own).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Planned
+     - Planned (first estimate)
      - Measured
    * - partition standard cells
-     - 27,000 (ceiling 54,000)
-     - 22,618 synthesized with ``CONTEXTS`` = 12, 3,903 of them flops
+     - about 22,600 (27,000; ceiling 54,000)
+     - 22,621 synthesized with ``CONTEXTS`` = 12, 3,903 of them flops
    * - top standard cells
-     - 17,000 (ceiling 34,000)
-     - 24,805 synthesized with the partitions as black boxes, 3,737 of them flops, 46% over the plan
+     - about 25,000 (17,000; ceiling 34,000)
+     - 24,907 synthesized with the partitions as black boxes, 3,736 of them flops (six of them in the reset
+       synchronizers, without scan)
+   * - placed cells over both levels
+     - about 224,000 (233,000)
+     - eight partitions and the top on their final databases, counted without fill, tap and decap cells (release
+       notes)
    * - partition cell area
      - 3,200 um2
      - 3,212 um2 placed, without macros and taps
@@ -972,6 +981,43 @@ placement run P2 of the partition (the run records give the reports).
 
 The partition is instantiated with no parameter override, so its context count is the default of ``CONTEXTS``.
 The first synthesis at 8 contexts gave 19,214 cells, so the default was raised to 12, the largest allowed value
-and the nearest to the planned 27,000. The partition is still 16% under the plan at 12 contexts, and the top is
-46% over its plan, mostly in the 32-entry reorder buffer and the overflow table with its key compares. Both are
-within their ceilings. Their sizes are what their function needs, and nothing was added or cut to reach an estimate.
+and the nearest to the first estimate of 27,000. The partition is synthesized flat, so its synthesis report gives no
+cells by unit; of its 22,621 cells, 3,903 are flops, most of them the twelve contexts' state, and the rest is the
+logic of a read-update-write pipeline whose size the context count sets. At 12 contexts it is 16% under the first
+estimate; the first estimate was not broken down by unit, so the difference cannot be placed in one unit.
+
+The top is synthesized with its units as modules, and its synthesis report gives the cells by unit (counted with
+the unit's own registers and clock gates; 177 cells of glue logic and the eight partitions aside):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - reorder buffer (``u_reorder``), 32 entries
+     - 10,845
+     - 1,428
+   * - stream hash and overflow table (``u_stream_hash``), 16 entries with their keys
+     - 9,283
+     - 1,302
+   * - management (``u_management``)
+     - 1,856
+     - 217
+   * - dispatch (``u_dispatch``)
+     - 1,780
+     - 516
+   * - ingress (``u_ingress``)
+     - 512
+     - 176
+   * - APB target (``u_apb_target``)
+     - 373
+     - 91
+   * - clock control and reset synchronizers
+     - 81
+     - 6
+
+The reorder buffer and the overflow table with its key compares make up 81% of the top's cells: the two alone,
+20,128 cells, are more than the first estimate of 17,000 for the whole top. The top is 47% over that estimate and
+within its ceiling. Both sizes are
+what the function needs, and nothing was added or cut to reach an estimate.

@@ -417,6 +417,56 @@ went into one rebuild of the top from the tree stage, C6, whose record is "C6: t
        pass in both whole runs of the top; the first whole run on the stage's first version had failed all three on two open nets). On a copy of C5 at a 20 ps margin: 15 cells, all 30 nets routed, 0 markers, and its check then
        failed on ``func`` setup (-57.2 ps) through a hold cell on an input port's path, which stays a listed weakness.
 
+Release 1.0
+-----------
+
+C6 passed every sign-off group of both top configurations and every check of the project's own. X1 to X4 are the
+findings of a review of C6 and its flow's settings, before the release build (record "Release 1.0: the clean
+build").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 31 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - From the global to the detailed route C6 lost more hold than its margins allowed for, and the repair stage
+       cannot always take it: on a copy of C5, a 20 ps repair put a ``capture`` hold cell on ``desc_valid``'s path,
+       43 um from its input buffer, which cost ``func`` setup -57.2 ps once routed, and the stage failed its check.
+       Which path C6's repair took was not recorded.
+     - medium
+     - The routed database's timing before the repair stage is reported on its own, each mode alone on the routed
+       database that the stage keeps (``make cluster-pre-repair-hold``, ``scripts/pre_repair_hold.tcl``). Placing a
+       hold cell on an input port's path next to the register or the input buffer, or a ``func`` setup check before
+       a cell is kept, is not in the flow: the release build did not need it, so it stays open.
+     - Release build: the routed top before the repair stage is C6's, byte for byte, with ``func`` -1.6 ps and
+       ``capture`` -6.7 ps at FF on the input port ``time_base[36]`` and ``shift`` 3.5 ps; the stage's 7 cells
+       passed its checks. The repair's placement on input-port paths stays a listed weakness.
+   * - X2
+     - The release build takes about seven hours in series, more than a session holds with a margin.
+     - medium
+     - Each sign-off run is a stage of its own, so that ``SIGNOFF_FROM`` resumes at the run that was cut off; the
+       partition's two release runs ran beside the top's stages once the partition's views existed.
+     - Release build: each stage's wall time and peak memory, and where it was cut and resumed, in its record.
+   * - X3
+     - 902 of the top's 1,370 hold cells at the global route are on scan paths, and 2,204 of its 3,712 scan paths
+       join flops on different clock leaves, since the chains are stitched by location before the tree exists.
+     - low
+     - After release 1.0: order the top chains by clock leaf after the tree, keeping the chain table, the 5%
+       balance and the stagger groups, and measure the hold cells saved.
+     - Open. The release build repeats C6's hold cells by class (``FLW-0993`` lines of its global route).
+   * - X4
+     - The specification still gave the first estimates as the planned sizes: 27,000 cells a partition and 17,000
+       at the top, against 22,621 and 24,907 synthesized.
+     - low
+     - The planned sizes are the measured ones, with the top's cells by unit from its synthesis report and the
+       partition's reason; nothing padded or cut.
+     - "Chaiya-TFP specification", section Planned and measured sizes, and the release notes' placed cells.
+
 Model findings
 --------------
 

@@ -13,10 +13,11 @@ if { [info exists ::env(HOLD_BEFORE_ODB)] } {
         puts "ERROR: HOLD_BEFORE_ODB $::env(HOLD_BEFORE_ODB) does not exist"
         exit 1
     }
-    read_db $::env(HOLD_BEFORE_ODB)
-    set before [hold_cell_names [ord::get_db_block]]
-    ord::get_db
-    [ord::get_db] clear
+    # read into a database of its own: clearing the session's database and reading it again crashed
+    # OpenROAD (signal 11 in the marker table's clear) on the release build's databases
+    set before_db [odb::dbDatabase_create]
+    odb::read_db $before_db $::env(HOLD_BEFORE_ODB)
+    set before [hold_cell_names [[$before_db getChip] getBlock]]
 }
 read_db $::env(HOLD_ODB)
 set block [ord::get_db_block]

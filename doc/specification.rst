@@ -958,8 +958,8 @@ records give the reports; "Chaiya-TFP release 1.0 notes" gives the release build
        synchronizers, without scan)
    * - placed cells over both levels
      - about 224,000 (233,000)
-     - eight partitions and the top on their final databases, counted without fill, tap and decap cells (release
-       notes)
+     - 223,793 on the release build's final databases (eight partitions of 24,335 and the top's 29,113), without
+       fill, tap and decap cells, 4% under the first estimate
    * - partition cell area
      - 3,200 um2
      - 3,212 um2 placed, without macros and taps

@@ -160,8 +160,8 @@ with a skew of at most 100 ps. The parser and the traffic manager should balance
 insertion, because the port budgets count from the mean clock arrival at the block's port registers. The ``clk`` pin
 is at the centre of the south edge.
 
-Measured on the routed block C5 (record "C5: the top's third closure round"), with both levels' netlists and
-parasitics read flat, over every core register and memory clock pin:
+Measured on the release build (record "Release 1.0: the clean build"), with both levels' netlists and parasitics
+read flat (``make checks``, item ``flat-timing``), over every core register and memory clock pin:
 
 .. list-table::
    :header-rows: 1
@@ -171,22 +171,52 @@ parasitics read flat, over every core register and memory clock pin:
      - Skew
      - Mean arrival at the port registers
    * - SS
-     - 489.1 ps
-     - 96.4 ps
-     - 428.2 ps
+     - 487.3 ps
+     - 94.4 ps
+     - 431.8 ps
    * - TT
      - not measured flat
      - not measured flat
-     - 330.3 ps
+     - 333.4 ps
    * - FF
-     - 325.8 ps
-     - 66.6 ps
-     - 278.5 ps
+     - 324.3 ps
+     - 64.6 ps
+     - 281.2 ps
 
-The mean arrivals are ``signoff``'s, from the top's timing with the partition's model (whole run of the shift
-configuration on C5, item ``port_skew/func/CORNER/core_clk``); the parser and the traffic manager balance to them.
-In ``shift`` the same run's group means at the port registers are 0.477, 1.680 and 1.721 ns at SS for groups 0, 1
-and 3, and 0.310, 1.027 and 1.061 ns at FF, as ``scripts/shift_edges.tcl`` measured them.
+The mean arrivals are ``signoff``'s, from the top's timing with the partition's model (release run of
+``tfp_cluster``, item ``port_skew/func/CORNER/core_clk``); the parser and the traffic manager balance to them. The
+skew's 5.6 ps to its limit at SS is the block's least margin (release notes, Known limits).
+
+The partitions' clock pins, from the top's final timing report of the release build (``6_clock_structure.rpt``,
+late arrival at SS and early arrival at FF, ps); each partition adds its own insertion behind its pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Partitions
+     - SS
+     - FF
+   * - 0
+     - ``u_partition_0``, ``u_partition_1``
+     - 282.3, 282.8
+     - 168.9, 169.4
+   * - 1
+     - ``u_partition_2``, ``u_partition_3``
+     - 269.4, 270.3
+     - 159.8, 160.5
+   * - 2
+     - ``u_partition_4``, ``u_partition_5``
+     - 265.6, 272.6
+     - 155.0, 161.8
+   * - 3
+     - ``u_partition_6``, ``u_partition_7``
+     - 277.6, 277.4
+     - 166.1, 165.9
+
+In ``shift`` the group means at the top's registers are 0.482, 1.677 and 1.716 ns at SS for groups 0, 1 and 3, and
+0.316, 1.026 and 1.057 ns at FF, as ``scripts/shift_edges.tcl`` measured them on the release build; ``signoff``'s
+port-register means in the same run agree to the picosecond.
 
 Resets and bring-up sequence
 ----------------------------
@@ -336,10 +366,10 @@ It drives and strobes each group's ports at one time from the edge of ``scan_clk
 the rising edge for groups 0 and 1, the falling edge for groups 2 and 3. Each group has a band of drive times and a
 band of strobe times. A band encloses, at SS, TT and FF, half a period (2.0 ns) after the mean arrival of the group's
 edge at its registers, with at least 50 ps to spare on each side, so any tester time inside it meets the shift
-timing at every corner. The bands were fixed from the group edges of C4 (run S1) with 100 ps to spare; on C5, the
-delivered top, the least spare is 69.5 ps (group 1 at SS) and the ports' least slack in ``shift`` is +267.9 ps
-(setup of group 1's outputs at SS) and +1.123 ns (hold, group 3's inputs at SS), from ``scripts/shift_edges.tcl``
-(record "C5: the top's third closure round"). The nominal time, the middle of the band, is what the tester uses and what the project's
+timing at every corner. The bands were fixed from the group edges of C4 (run S1) with 100 ps to spare; on the
+release build the least spare is 68.4 ps (group 0 at SS, band end 2.55 ns against 2.0 ns after 481.6 ps) and the
+ports' least slack in ``shift`` is +294.6 ps (setup of group 1's outputs at SS) and +1.124 ns (hold, group 3's
+inputs at SS), from ``scripts/shift_edges.tcl`` at SS, TT and FF (record "Release 1.0: the clean build"). The nominal time, the middle of the band, is what the tester uses and what the project's
 scan simulation drives and strobes at. A chain's group is listed in "Chaiya-TFP scan chains".
 
 .. list-table:: Tester bands in ``shift``, in ns from the group's edge of ``scan_clk`` at the pin
@@ -350,32 +380,32 @@ scan simulation drives and strobes at. A chain's group is listed in "Chaiya-TFP 
      - Drive band (``scan_in`` and inputs)
      - Strobe band (``scan_out`` and outputs)
      - Nominal drive and strobe
-     - Group edge, mean over its registers (FF / TT / SS), C5
+     - Group edge, mean over its registers (FF / TT / SS), release build
    * - 0
      - rising
      - 2.15 to 2.55
      - 2.15 to 2.55
      - 2.35
-     - 0.310 / 0.369 / 0.477
+     - 0.316 / 0.374 / 0.482
    * - 1
      - rising
      - 2.90 to 3.75
      - 2.90 to 3.75
      - 3.325
-     - 1.028 / 1.255 / 1.681
+     - 1.026 / 1.252 / 1.677
    * - 2
      - falling
      - 1.90 to 2.60
      - 1.90 to 2.60
      - 2.25
-     - no register on the top; partition clock pins 0.210 to 0.251 (FF), 0.308 to 0.365 (SS), plus the partition's
-       own insertion
+     - no port register on the top; partition clock pins 0.199 to 0.239 (FF), 0.296 to 0.351 (SS), plus the
+       partition's own insertion
    * - 3
      - falling
      - 2.90 to 3.80
      - 2.90 to 3.80
      - 3.35
-     - 1.061 / 1.291 / 1.721
+     - 1.057 / 1.287 / 1.716
 
 A drive time counts to the group's next edge: an input driven at 2.35 ns after a rising edge is taken by the next
 rising edge. A strobe time counts from the edge that shifted the bit out, so group 3's strobe at 3.35 ns after a
@@ -413,8 +443,8 @@ The static IR drop inside the block is held to 3% per rail at 1.25 times its pea
 recovered and metered at line rate), 0.5% of it in the partitions and 2.5% at the top, and to the same figures on
 the testbench's shift workload. The drop from the supply to the bumps is the chip's own and is not part of this
 budget. For the chip's power budget the block draws 324.5 mW at TT on the sustained workload in ``func`` and
-146.2 mW on the shift workload (C5; 324.2 mW and 145.9 mW on C4), of which the macros' estimated figures are 168 mW
-and 12.8 mW. At those loads the static drop in ``func`` is 1.217% of VDD and 1.210% of VSS in the top's grid, and
+146.1 mW on the shift workload (release runs of ``tfp_cluster`` and ``tfp_cluster_shift``; 324.5 mW and 146.2 mW on
+C5), of which the macros' estimated figures are 168 mW and 12.8 mW. At those loads the static drop in ``func`` is 1.217% of VDD and 1.210% of VSS in the top's grid, and
 1.562% and 1.557% with the partition's own drop added; at 1.25 times the load that is 1.952% and 1.946%, against
 the block's 3%. The chip's drop from its supply to the bumps comes on top and is the chip's to budget. "Chaiya-TFP static IR drop" gives the figures by level and mode.
 

@@ -190,3 +190,27 @@ macros, taps and fill.
      - 0
      - 4,119
      - ``closure_c6.rst``
+   * - R1.0 / P5
+     - partition
+     - 9f03f39
+     - release build: ``make signoff SIGNOFF_FLAGS=--release`` from an empty build/; both ``--release`` runs beside
+       the top's stages; databases equal to S1's
+     - +12.4
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 3,596
+     - ``release_1_0.rst``
+   * - R1.0 / C6
+     - cluster
+     - 9f03f39
+     - release build: placement to GDS and views from an empty build/, databases equal to C5's placement and C6's
+       route and repair; four ``--release`` runs SIGNOFF PASS and ``make checks`` pass
+     - +90.0
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 4,119
+     - ``release_1_0.rst``

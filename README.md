@@ -110,7 +110,7 @@ for the Murphi models. The ASAP7 platform of OpenROAD-flow-scripts is used as in
 
 `build/` holds every result; a clean checkout rebuilds everything from committed files.
 
-`make signoff` takes more than one eight-hour session on this machine's 15 cores. In the release build (`runs/release_1_0.rst`) the whole of `make signoff` took 5 h 26 min: partition to GDS 37 min, top stages 2 h 26 min, views 15 min, the top's two release runs 51 and 50 min, `make checks` 30 min. In S1 the partition took 49 min
+`make signoff` takes more than one eight-hour session on this machine's 15 cores. In the release build (`runs/release_1_0.rst`) the whole of `make signoff` took 5 h 26 min: partition to GDS 37 min, top stages 2 h 21 min, views 15 min, the top's two release runs 51 and 50 min, `make checks` 30 min. In S1 the partition took 49 min
 to GDS and 2 min for its views. The top's stages in C5 took: placement 13 min (with synthesis rerun), clock tree
 16 min, global route 17 min, detailed route 79 min, the repair stage 10 min (it found nothing to repair) and the
 last stage 14 min. In C6, from the tree stage: clock tree 12 min, global route with the repairs and judgement of

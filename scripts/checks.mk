@@ -14,7 +14,7 @@ CHECKS_CLUSTER_SPEF ?= $(CHECKS_CLUSTER_RESULTS)/6_final.spef
 # the partition's parasitics, with CORNER standing for slow or fast
 CHECKS_PARTITION_SPEF ?= $(CHECKS_PARTITION_VIEWS)/tfp_partition_CORNER.spef
 
-.PHONY: checks scan-sim-partition scan-sim-cluster four-state flat-timing flat-timing-stage checks-partition checks-cluster ir-table ir-doc \
+.PHONY: checks scan-sim-partition scan-sim-cluster four-state flat-timing flat-timing-stage checks-partition checks-cluster ir-table ir-doc partition-clock \
   stagger-routed
 
 checks: four-state scan-sim-partition checks-partition scan-sim-cluster checks-cluster flat-timing stagger-routed ir-table
@@ -107,3 +107,17 @@ ir-doc: ir-table
 # the stagger gaps and the shift gates' gating checks on the routed top with its own parasitics
 stagger-routed:
 	$(MAKE) cluster-stagger CLUSTER_STAGGER_ODB=$(CURDIR)/$(CHECKS_CLUSTER_ODB) CLUSTER_STAGGER_SPEF=$(CURDIR)/$(CHECKS_CLUSTER_SPEF)
+
+# The partition's clock at its macros against its registers on the routed netlist, a session for each corner
+# with that corner's parasitics: arrivals, the lead, the worst hold at each macro's inputs with its launch and
+# capture clock, and setup into and out of the macros. A report, outside make checks.
+PARTITION_CLOCK_DIR ?= build/partition_clock
+partition-clock:
+	mkdir -p $(PARTITION_CLOCK_DIR)
+	status=0; for corner in slow fast; do \
+	  PCLK_CORNER=$$corner PCLK_NETLIST=$(CHECKS_PARTITION_NETLIST) \
+	  PCLK_SPEF=$$(echo $(CHECKS_PARTITION_SPEF) | sed "s/CORNER/$$corner/") FLOW_HOME=$(FLOW_HOME) \
+	    timeout 1800 $(CHECKS_STA) scripts/partition_clock.tcl > $(PARTITION_CLOCK_DIR)/$$corner.log 2>&1 || status=1; \
+	  grep -E "^($$corner|FAIL) " $(PARTITION_CLOCK_DIR)/$$corner.log | grep -v " macro g_\| macro u_" \
+	    || { echo "FAIL partition clock $$corner: no result"; status=1; }; \
+	done; exit $$status

@@ -123,9 +123,53 @@ proc report_hold_buffers { file } {
     }
   }
 
+  # each hold buffer by what its chain of hold buffers ends on: a macro input, a scan input, another register
+  # input, an output port, or other logic
+  set classes [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![is_hold_buffer $inst] || [$inst findITerm Y] == "NULL" } {
+      continue
+    }
+    set kinds {}
+    set nets [list [[$inst findITerm Y] getNet]]
+    while { [llength $nets] } {
+      set nets [lassign $nets net]
+      if { $net == "NULL" } {
+        continue
+      }
+      if { [llength [$net getBTerms]] } {
+        lappend kinds output_port
+      }
+      foreach load [$net getITerms] {
+        if { ![$load isInputSignal] } {
+          continue
+        }
+        set sink [$load getInst]
+        if { [is_hold_buffer $sink] } {
+          lappend nets [[$sink findITerm Y] getNet]
+        } elseif { [[$sink getMaster] isBlock] } {
+          lappend kinds macro_input
+        } elseif { [[$sink getMaster] isSequential] } {
+          lappend kinds [expr { [[$load getMTerm] getName] == "SI" ? "scan_input" : "register_input" }]
+        } else {
+          lappend kinds logic
+        }
+      }
+    }
+    set class other
+    foreach kind { macro_input register_input scan_input output_port logic } {
+      if { $kind in $kinds } {
+        set class $kind
+        break
+      }
+    }
+    dict incr classes $class
+  }
+
   set out [open $file w]
   puts $out [format "hold buffers: %d cells, %.1f um2, %.2f%% of %.1f um2 standard-cell area" \
     $count $hold_area [expr { 100.0 * $hold_area / $cell_area }] $cell_area]
+  puts $out "hold buffers by the input their chain ends on: [join [lmap {kind number} $classes {list $kind $number}] {, }]"
   puts $out [format "macro inputs: %d, %d with hold buffers, %d buffers, %.2f a macro input, at most %d in a row" \
     $inputs $buffered $chained [expr { double($chained) / max($inputs, 1) }] $longest]
   close $out

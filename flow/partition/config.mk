@@ -50,7 +50,15 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/partition/cts_repair.tcl
 export PARTITION_SDC = constraints/partition/func.sdc
-export PARTITION_MACRO_LEAD_PS = 45
+# The tap choice aims the macros' slow-corner lead at 45 ps on the routed partition, from its estimate plus the
+# 10.1 ps that routing added on release 1.0 (36.6 ps at the tap choice, 46.7 ps routed). The last stage then
+# sets the routed lead to about 30 ps by the macro branch buffers' flavour, keeping every macro input at
+# least 10 ps (the hold margin below) above its hold requirement at the fast corner.
+export PARTITION_MACRO_TAP_LEAD_PS = 45
+export PARTITION_MACRO_LEAD_GROWTH_PS = 10.1
+export PARTITION_MACRO_LEAD_PS = 30
+export PARTITION_MACRO_LEAD_BAND_PS = 5
+export PARTITION_MACRO_HOLD_MARGIN_PS = 10
 
 # timing repair after the tree and at global route
 # Routing took 5 to 10 ps of hold slack from the global-route estimate, and flat timing at the top takes

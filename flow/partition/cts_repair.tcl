@@ -60,10 +60,11 @@ proc distance_to_net { net x y } {
 
 # The macros hang on a branch of their own, so that they load no register net. Each macro gets a clock
 # buffer beside its clock pins, a trunk buffer at their centre drives those, and a root buffer drives the
-# trunk. The root's input goes to the nearest tree net of the depth at which the macros lead the
-# registers' mean arrival by about PARTITION_MACRO_LEAD_PS, taken as the mean of the slow and the fast
-# corner's lead. Cell delays scale with the corner and the branch's long wires do not, so the lead is two
-# to three times larger at the slow corner than at the fast one.
+# trunk. The root's input goes to the nearest tree net of the depth at which the macros' lead on the
+# registers' mean arrival at the slow corner, as estimated here plus the growth from here to the routed
+# partition (PARTITION_MACRO_LEAD_GROWTH_PS, measured on release 1.0), comes nearest
+# PARTITION_MACRO_TAP_LEAD_PS. That is the lead before the last stage, which sets the routed lead down to
+# PARTITION_MACRO_LEAD_PS by the branch buffers' threshold flavour (flow/partition/eco_swaps.tcl).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 lassign [clock_sink_pins] registers
@@ -183,7 +184,7 @@ dict for {depth nets} [clock_tree_levels] {
   estimate_parasitics -placement
   set lead_slow [expr { [lindex [clock_arrival_summary $registers max] 1] - [lindex [clock_arrival_summary $macro_pins max] 1] }]
   set lead_fast [expr { [lindex [clock_arrival_summary $registers min] 1] - [lindex [clock_arrival_summary $macro_pins min] 1] }]
-  set miss [expr { abs(($lead_slow + $lead_fast) / 2.0 - $::env(PARTITION_MACRO_LEAD_PS)) }]
+  set miss [expr { abs($lead_slow + $::env(PARTITION_MACRO_LEAD_GROWTH_PS) - $::env(PARTITION_MACRO_TAP_LEAD_PS)) }]
   if { $choice == "" || $miss < [lindex $choice 0] } {
     set choice [list $miss $tap $depth $lead_slow $lead_fast]
   }
@@ -193,8 +194,9 @@ lassign $choice miss tap depth lead_slow lead_fast
 $root setLocation {*}[nearest_pin $tap $macros_x $macros_y]
 [$root findITerm A] connect $tap
 estimate_parasitics -placement
-utl::info FLW 941 [format "%d macros on clkbuf_macro_root from %s (depth %d), %.1f ps ahead at the slow corner and %.1f ps at the fast one" \
-  $index [$tap getName] $depth $lead_slow $lead_fast]
+utl::info FLW 941 [format "%d macros on clkbuf_macro_root from %s (depth %d), %.1f ps ahead at the slow corner and %.1f ps at the fast one,\
+  %.1f ps expected at the slow corner when routed, for %.1f ps" $index [$tap getName] $depth $lead_slow $lead_fast \
+  [expr { $lead_slow + $::env(PARTITION_MACRO_LEAD_GROWTH_PS) }] $::env(PARTITION_MACRO_TAP_LEAD_PS)]
 
 # The functional case analysis holds the scan enable constant, so repair_design has left its net, which
 # reaches every scan flop, without buffers. It is repaired with the case analysis lifted.

@@ -22,12 +22,13 @@ foreach term [$block getBTerms] {
 }
 utl::info FLW 971 "$renamed port nets take their port's name"
 
-# The swaps are chosen in a session of its own, from a copy of the database. Extraction here would drop
+# The macro branch's flavours (the clock lead) and the setup swaps are chosen in a session of its own, from a copy of the database. Extraction here would drop
 # the router's patches from the DEF that this stage writes next, and so from the GDS.
 orfs_write_db $::env(RESULTS_DIR)/6_eco.odb
 exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) -no_splash flow/partition/eco_swaps.tcl \
   > $::env(LOG_DIR)/6_eco_swaps.log 2>@1
 set swaps [open $::env(RESULTS_DIR)/6_eco_swaps.txt]
+utl::info FLW 979 [gets $swaps]
 utl::info FLW 970 [gets $swaps]
 while { [gets $swaps line] >= 0 } {
   lassign $line name master

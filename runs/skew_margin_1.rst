@@ -1,0 +1,218 @@
+Skew margin: the partition's macro lead (P6) and the columns' pins (C7)
+=====================================================================
+
+Release 1.0 meets every target, but its flat core clock skew at SS is 94.4 ps against 100 ps. Two parts set it: the
+partition's own spread from its earliest macro clock pin to its latest register (74.1 ps at SS), and the spread of
+the eight partition clock pins at the top (17.2 ps at SS on the release build). This record reads both on the
+release 1.0 databases, changes the partition's last stage and the top's clock distribution, and judges the result
+on a development build: the partition P6 rebuilt from its tree stage, and the top C7 rebuilt from placement on
+P6's views. The release 1.1 build is recorded in ``release_1_1.rst``.
+
+The release 1.0 databases were rebuilt for this from commit f820a4a, whose flow is release 1.0's (9f03f39): the
+partition to GDS by ``make partition-final`` (the same ``FLW-0941`` tap choice, the same setup and hold, the same
+clock report as the release build's), and the top to its tree stage.
+
+1. The release partition's clock at its macros
+----------------------------------------------
+
+``scripts/partition_clock.tcl`` (run by ``make partition-clock``; on release 1.0 it was run by hand with the same command) reads the routed netlist with the view's parasitics of one
+corner in a session of its own, with only that corner's libraries, and prints the registers' and each macro clock
+pin's early and late arrival (5% OCV, so the late arrival at SS is 5% over the early one), the worst hold slack at
+each macro's inputs with the launch and capture clock of that path, and setup into and out of the macros. Arrivals
+count the clock port's driving cell (``BUFx4_ASAP7_75t_R`` in the SDC), about 7 ps more than the figures in the
+review, which leave it out. Release 1.0's partition, ``build/partition_clock/slow.log`` and ``fast.log``:
+
+.. code-block:: text
+
+   slow registers 3903 pins  early min  156.1 mean  169.2 max  183.0
+   slow registers 3903 pins  late  min  186.1 mean  203.2 max  219.5
+   slow macros 14 pins  early min  123.5 mean  133.6 max  138.8  late min  145.4 mean  156.5 max  162.8
+   slow lead: registers' earliest against the macros' latest -6.7 ps, late means 46.7 ps, early means 35.6 ps
+   slow setup into the macros: slack   12.4 at u_identification.u_macro/ce_in
+   slow setup from the macros: slack  106.4 at stage10_elapsed[15]$_DFF_P_/D
+   fast registers 3903 pins  early min   93.3 mean  102.0 max  109.1
+   fast macros 14 pins  early min   76.8 mean   81.9 max   86.7  late min   89.3 mean   94.9 max  100.4
+   fast lead: registers' earliest against the macros' latest -7.1 ps, late means 25.2 ps, early means 20.1 ps
+   fast hold g_state_word[0].g_half[0].u_state.u_macro slack   20.4 at ...u_macro/wdata_in[50] launch clock   98.6 capture clock   89.6 lead    9.0
+   fast hold g_state_word[0].g_half[1].u_state.u_macro slack   15.6 at ...u_macro/wdata_in[40] launch clock   99.5 capture clock   93.3 lead    6.2
+   fast hold g_state_word[1].g_half[0].u_state.u_macro slack   18.3 at ...u_macro/wdata_in[48] launch clock  101.7 capture clock   95.5 lead    6.2
+   fast hold g_state_word[1].g_half[1].u_state.u_macro slack   19.1 at ...u_macro/wdata_in[48] launch clock  101.7 capture clock   93.3 lead    8.4
+   fast hold g_state_word[2].g_half[0].u_state.u_macro slack   24.9 at ...u_macro/wdata_in[0]  launch clock  101.0 capture clock   98.3 lead    2.7
+   fast hold g_state_word[2].g_half[1].u_state.u_macro slack   23.6 at ...u_macro/wmask_in[0]  launch clock   97.9 capture clock   99.5 lead   -1.6
+   fast hold u_identification.u_macro     slack   20.6 at u_identification.u_macro/addr_in[3]  launch clock   99.9 capture clock   96.7 lead    3.2
+   fast hold u_parameters.u_macro         slack   61.3 at u_parameters.u_macro/addr_in[5]      launch clock   97.5 capture clock   89.3 lead    8.2
+   fast hold: 0 macro inputs under 10 ps of slack, of 1266 (1266 constrained)
+
+The partition's hold cells on the release database (``6_hold.rpt``; the class line is new and was read on P6, whose
+hold cells are the same 2,048): 2,048 cells, 209.0 um2, 5.71% of the standard-cell area, none on a macro input.
+
+What this shows:
+
+- The lead of the late means at SS is 46.7 ps, the review's figure. The macros' late arrivals at SS spread over
+  17.4 ps (145.4 to 162.8 ps), the parameter SRAM earliest, so the partition's own spread is 219.5 - 145.4 = 74.1 ps.
+- The hold lead, launch clock against capture clock on the worst hold path into each macro at FF, is 9.0 ps only at
+  ``g_state_word[0].g_half[0]``: the review's pair (92.0 against 83.0 ps there, 98.6 against 89.6 ps here). At the
+  other seven macros it is already between -1.6 and 8.4 ps on release 1.0, since their data paths are longer, and
+  what protects them is the hold slack itself: every macro input has at least 15.6 ps at FF against the flow's hold
+  margin of 10 ps. The review's 9.7 to 10.6 ps of slack on the 384 regfile write-data inputs was not seen on this
+  database (least 15.6 ps).
+- Setup into the macros at SS is the partition's worst setup path (12.4 ps, the identification SRAM's enable); a
+  later macro clock gives it time. Setup out of the macros has 106.4 ps.
+
+2. How the lead comes down without losing the hold at the macros
+---------------------------------------------------------------
+
+Trials on the release database, each buffer of the macro branch given the RVT flavour of its own footprint (the
+same file, ``PCLK_SWAPS``; a flavour swap changes no wire):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch buffers in RVT
+     - SS lead (late means)
+     - FF lead (late means)
+     - Least macro input hold at FF
+   * - none (release 1.0)
+     - 46.7 ps
+     - 25.2 ps
+     - 15.6 ps
+   * - root and trunk
+     - 23.6 ps
+     - 16.9 ps
+     - 7.3 ps (11 inputs under 10 ps)
+   * - root, trunk and the eight macro buffers
+     - 8.4 ps
+     - 11.3 ps
+     - 1.7 ps (47 inputs under 10 ps)
+
+The RVT flavour adds about 2.8 times as much delay at SS as at FF on these buffers, which drive long wires, while the
+register tree scales by 1.7 between the late means. So every picosecond taken off the SS lead costs about a third of a
+picosecond of hold at FF, the least that any delay added to the branch can cost. The review's plan to keep the hold
+lead of 9 ps at every macro and take the SS lead to about 30 ps cannot be met as written: the lead of
+``g_state_word[0].g_half[0]`` is 9.0 ps and the others' are below it already, and any delay on the branch that takes
+16.7 ps off the SS lead takes about 5 ps off each macro's FF hold lead. What the lead protects is kept instead: no
+macro input falls under the flow's hold margin of 10 ps at FF, so no macro input needs a hold cell.
+
+The flow now does this:
+
+- The tree stage's tap choice (``flow/partition/cts_repair.tcl``) aims the SS lead, as estimated there plus the growth
+  from the tap choice to the routed partition measured on release 1.0 (36.6 to 46.7 ps, so
+  ``PARTITION_MACRO_LEAD_GROWTH_PS = 10.1``), at ``PARTITION_MACRO_TAP_LEAD_PS = 45``, the lead before the last stage.
+  The branch stays in LVT through the tree, the global route and the route, so the tree stage's hold repair sees the
+  branch as routed and no macro input is buffered against a lead that routing later restores.
+- The last stage (``flow/partition/eco_swaps.tcl``, in the session that already chose the setup swaps, with the
+  routed database's own parasitics at each corner) sets the lead: for each choice of the shared trunk and root
+  buffers, the per-macro buffers of the macros clocked earliest at SS take the RVT flavour one at a time until the SS
+  lead reaches ``PARTITION_MACRO_LEAD_PS = 30``; a swap is kept only if the lead stays above 25 ps
+  (``PARTITION_MACRO_LEAD_BAND_PS = 5``) and no macro input falls under ``PARTITION_MACRO_HOLD_MARGIN_PS = 10`` of hold
+  slack at FF. The set whose lead comes nearest 30 ps is applied with the setup swaps (``FLW-0978``, ``FLW-0979``).
+
+3. P6: the partition rebuilt from its tree stage
+------------------------------------------------
+
+``make partition-final`` from the tree stage (the synthesis, floorplan and placement of release 1.0 kept), then
+``make partition-views``. The tree stage's tap choice and the last stage's lines (``4_1_cts.log``,
+``6_eco_swaps.log``):
+
+.. code-block:: text
+
+   [INFO FLW-0941] 8 macros on clkbuf_macro_root from clk (depth 0), 36.6 ps ahead at the slow corner and 13.5 ps at the fast one, 46.7 ps expected at the slow corner when routed, for 45.0 ps
+   [INFO FLW-0978] macro lead: {clkbuf_macro_7 clkbuf_macro_0 clkbuf_macro_6 clkbuf_macro_3 clkbuf_macro_2 clkbuf_macro_4 clkbuf_macro_5} to RVT gives a slow lead of 34.3 ps, fast 16.3 ps, least macro input hold 12.6 ps
+   [INFO FLW-0978] macro lead: {clkbuf_macro_trunk clkbuf_macro_7 clkbuf_macro_0 clkbuf_macro_4} to RVT gives a slow lead of 29.0 ps, fast 14.5 ps, least macro input hold 10.2 ps
+   [INFO FLW-0978] macro lead: {clkbuf_macro_root clkbuf_macro_7 clkbuf_macro_0 clkbuf_macro_6 clkbuf_macro_3 clkbuf_macro_4} to RVT gives a slow lead of 28.2 ps, fast 14.6 ps, least macro input hold 10.1 ps
+   [INFO FLW-0978] macro lead: shared buffers {clkbuf_macro_trunk clkbuf_macro_root} to RVT not kept (slow lead 23.6 ps, 11 macro inputs under 10.0 ps of hold)
+   [INFO FLW-0979] macro lead: 4 branch buffers to RVT; lead of the late means 46.7 to 29.0 ps at the slow corner and 20.1 to 14.5 ps at the fast one; least macro input hold 15.6 to 10.2 ps at the fast corner, 0 inputs under 10.0 ps
+   [INFO FLW-0970] setup ECO: 0 cells to SLVT; setup 11.7 to 11.7 ps at the slow corner, hold 0.6 to 0.6 ps at the fast one
+
+The tap choice is release 1.0's (depth 0, the clock port's net, the earliest tap there is), and its corrected
+estimate, 46.7 ps, is what the route gave. (The fast lead in ``FLW-0979`` is between the early means, as the flow's
+clock report gives it.)
+
+The routed partition's clock report (``6_clock.rpt``, both corners in the flow's session) and its hold cells
+(``6_hold.rpt``):
+
+.. code-block:: text
+
+   slow registers  3903 pins  insertion min  186.1 mean  203.2 max  219.5 ps  skew  33.5 ps
+   slow macros       14 pins  insertion min  165.2 mean  174.2 max  189.3 ps  skew  24.1 ps
+   slow all        3917 pins  insertion min  165.2 mean  203.1 max  219.5 ps  skew  54.3 ps
+   slow macros ahead of the registers' mean by 29.0 ps
+   fast registers  3903 pins  insertion min   93.3 mean  102.0 max  109.1 ps  skew  15.8 ps
+   fast macros       14 pins  insertion min   84.4 mean   87.5 max   94.3 ps  skew  10.0 ps
+   fast all        3917 pins  insertion min   84.4 mean  102.0 max  109.1 ps  skew  24.8 ps
+   fast macros ahead of the registers' mean by 14.5 ps
+   hold buffers: 2048 cells, 209.0 um2, 5.71% of 3659.2 um2 standard-cell area
+   hold buffers by the input their chain ends on: scan_input 1922, logic 126
+   macro inputs: 1266, 0 with hold buffers, 0 buffers, 0.00 a macro input, at most 0 in a row
+   setup slow: worst 11.7 ps, total 0.0 ps
+   hold fast: worst 0.6 ps, total 0.0 ps
+
+``make partition-clock`` on P6 (one corner a session):
+
+.. code-block:: text
+
+   slow macros 14 pins  early min  139.7 mean  148.4 max  161.4  late min  165.2 mean  174.2 max  189.3
+   slow lead: registers' earliest against the macros' latest -33.2 ps, late means 29.0 ps, early means 20.8 ps
+   slow setup into the macros: slack   22.3 at u_identification.u_macro/ce_in
+   slow setup from the macros: slack   94.3 at stage10_elapsed[15]$_DFF_P_/D
+   fast macros 14 pins  early min   84.4 mean   87.5 max   94.3  late min   97.8 mean  101.5 max  109.4
+   fast lead: registers' earliest against the macros' latest -16.0 ps, late means 18.5 ps, early means 14.5 ps
+   fast hold g_state_word[0].g_half[0].u_state.u_macro slack   10.2 at ...u_macro/wdata_in[50] launch clock   98.6 capture clock   99.8 lead   -1.2
+   fast hold g_state_word[0].g_half[1].u_state.u_macro slack   11.0 at ...u_macro/wdata_in[40] launch clock   99.5 capture clock   97.8 lead    1.7
+   fast hold g_state_word[1].g_half[0].u_state.u_macro slack   13.7 at ...u_macro/wdata_in[48] launch clock  101.7 capture clock  100.1 lead    1.6
+   fast hold g_state_word[1].g_half[1].u_state.u_macro slack   14.5 at ...u_macro/wdata_in[48] launch clock  101.7 capture clock   98.0 lead    3.7
+   fast hold g_state_word[2].g_half[0].u_state.u_macro slack   13.9 at ...u_macro/wdata_in[0]  launch clock  101.0 capture clock  109.3 lead   -8.3
+   fast hold g_state_word[2].g_half[1].u_state.u_macro slack   19.0 at ...u_macro/wmask_in[0]  launch clock   97.9 capture clock  104.1 lead   -6.2
+   fast hold u_identification.u_macro     slack   16.0 at u_identification.u_macro/addr_in[3]  launch clock   99.9 capture clock  101.3 lead   -1.4
+   fast hold u_parameters.u_macro         slack   51.4 at u_parameters.u_macro/addr_in[5]      launch clock   97.5 capture clock   99.2 lead   -1.7
+   fast hold: 0 macro inputs under 10 ps of slack, of 1266 (1266 constrained)
+
+.. list-table:: Release 1.0's partition against P6
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - P6
+   * - SS lead, late means
+     - 46.7 ps
+     - 29.0 ps
+   * - FF lead, early means / late means
+     - 20.1 / 25.2 ps
+     - 14.5 / 18.5 ps
+   * - Earliest macro clock pin at SS (late)
+     - 145.4 ps (parameters)
+     - 165.2 ps (identification)
+   * - Partition spread at SS, earliest macro to latest register
+     - 74.1 ps
+     - 54.3 ps
+   * - FF hold lead on the worst hold path, per macro
+     - -1.6 to 9.0 ps
+     - -8.3 to 3.7 ps
+   * - Least macro input hold slack at FF; inputs under 10 ps
+     - 15.6 ps; 0
+     - 10.2 ps; 0
+   * - Hold cells, share of cell area; on macro inputs
+     - 2,048, 5.71%; 0
+     - 2,048, 5.71%; 0
+   * - Setup WNS at SS (func, flow); into / out of the macros
+     - 11.7 ps; 12.4 / 106.4 ps
+     - 11.7 ps; 22.3 / 94.3 ps
+
+The partition's own spread at SS comes down by 19.8 ps. The literal hold lead at every macro is lower than before, so
+the plan's "at least 9 ps" is not met as written; the hold that it stands for is met with no hold cell and 10.2 ps
+least slack, against the 10 ps that the flow keeps for routing and flat timing. That margin is the one left to the
+top's flat timing (4 to 6 ps worse than the partition alone, by the flow's own note), and the flat hold check at the
+top judges it.
+
+Full sign-off of P6 (``make signoff-tfp_partition JOBS=3`` and the same for ``tfp_partition_shift``, side by side,
+beside the top's placement; not ``--release``):
+
+.. code-block:: text
+
+   SIGNOFF PASS tfp_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... setup_slack_ns=0.014599 hold_slack_ns=0.001654 ... power_mw=39.873
+   SIGNOFF PASS tfp_partition_shift: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... setup_slack_ns=0.014599 hold_slack_ns=0.001654 ... power_mw=17.232
+
+Setup at SS is 14.6 ps in sign-off (release 1.0: 12.4 ps), since the identification SRAM's enable, the worst path,
+now has a later capture clock; hold is release 1.0's 1.7 ps at the ``scan_in`` ports.

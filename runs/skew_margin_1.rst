@@ -216,3 +216,91 @@ beside the top's placement; not ``--release``):
 
 Setup at SS is 14.6 ps in sign-off (release 1.0: 12.4 ps), since the identification SRAM's enable, the worst path,
 now has a later capture clock; hold is release 1.0's 1.7 ps at the ``scan_in`` ports.
+
+4. The columns' clock pins at the top
+-------------------------------------
+
+The release build's routed top was not at hand (this machine's build folders were empty at the start), so the cause
+was read on release 1.0's top rebuilt to its tree stage on release 1.0's partition views (``make cluster-place``,
+``cluster-ir-early``, ``cluster-cts`` at f820a4a), from its clock structure report and the column nets' loads, and
+set against the routed pins of C5 and C6 (``closure_c6.rst``, section 4). Each column buffer drove, besides its two
+partition clock pins 55 um north and south of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Other loads on the column net (release 1.0 flow, tree stage)
+     - Pins at the tree stage, SS
+     - Pins routed, C6, SS
+   * - 0
+     - the quarter tree's head, and two ``BUFx4`` delay cells ahead of the two late clock gates that the clock stage
+       hangs on the column point (``FLW-0957``), 12 to 15 um east
+     - 329.5, 330.4 ps
+     - 282.3, 282.8 ps
+   * - 1
+     - the quarter tree's head and the APB domain's test clock buffer
+     - 328.5, 327.9 ps
+     - 269.4, 270.3 ps
+   * - 2
+     - none (group 2 has no register in the spine)
+     - 324.7, 323.9 ps
+     - 265.6, 272.6 ps
+   * - 3
+     - the quarter tree's head
+     - 326.1, 326.8 ps
+     - 277.6, 277.4 ps
+
+The branches are matched up to the column buffers, but the column nets are not: the column with most loads (0) is the
+latest on every build, and the column with none (2) the earliest, at the tree stage and routed. The loads also pull
+the column net's routing toward the spine's cells, so the pin stubs do not run alike; the 7.0 ps between column 2's two
+pins on C6 is not explained by loads, and is counted as the route-to-route drift the plan allows for (up to 12 ps
+between C5 and C6 on one placement).
+
+The fix (``flow/cluster/cts.tcl``): each column buffer now drives its two partition clock pins alone, and a spine
+buffer beside it, on the same branch end, drives everything else in the column (the quarter tree's head, the APB
+test clock, and the late clock gates and their delay cells that ``flow/cluster/cts_repair.tcl`` hangs there). Group 2
+gets an unloaded spine buffer too, so that the four branch ends carry the same two buffer inputs; without it, a first
+try on release 1.0's placement gave column 2's pins 6.7 ps early at the tree stage (323.9 and 324.7 ps against 329.6
+to 331.6 ps). The clock structure report now lists each column and spine buffer's loads and each pin's distance.
+
+C7 is the top rebuilt from placement on P6's views (``make cluster-place``, ``cluster-ir-early``, ``cluster-cts``,
+then ``make flat-timing-stage FLAT_STAGE=cts FLAT_MODES=func``). Its tree stage (``4_clock_structure.rpt``):
+
+.. code-block:: text
+
+   u_partition_0/clk                                     330.6      200.1
+   u_partition_1/clk                                     331.5      200.9
+   clkbuf_column_0 drives 2: u_partition_1 (tfp_partition) 56.3 um away, u_partition_0 (tfp_partition) 54.9 um away
+   clkbuf_spine_0 drives 1: clkbuf_quarter_0 (BUFx12f_ASAP7_75t_SL)
+   u_partition_2/clk                                     330.4      199.8
+   u_partition_3/clk                                     329.5      199.0
+   clkbuf_spine_1 drives 2: clkbuf_apb_test (BUFx12f_ASAP7_75t_SL), clkbuf_quarter_1 (BUFx12f_ASAP7_75t_SL)
+   u_partition_4/clk                                     329.0      199.1
+   u_partition_5/clk                                     328.2      198.4
+   clkbuf_spine_2 drives 0:
+   u_partition_6/clk                                     329.0      198.7
+   u_partition_7/clk                                     329.9      199.5
+   clkbuf_spine_3 drives 1: clkbuf_quarter_3 (BUFx12f_ASAP7_75t_SL)
+
+The pins spread over 3.3 ps at SS and 2.5 ps at FF at the tree stage (release 1.0's flow on the same kind of
+placement: 6.5 ps at SS). With the quarter trees now behind a lightly loaded spine buffer, the spine's registers come
+earlier and the clock stage gives them more delay cells (``FLW-0944``: 77, 9 and 66 ``BUFx4`` delay cells in groups
+0, 1 and 3, against 57, 6 and 34), still aimed at the partitions' mean register arrival; no late gate needed the
+column point (no ``FLW-0957``).
+
+Flat timing on the tree stage's database (placement parasitics, the routed P6 inside; ``build/flat_cts``):
+
+.. code-block:: text
+
+   PASS skew_slow: 57.5 ps, from 479.7 ps at u_partition_5/u_identification.u_macro/clk, limit 100 ps
+   PASS skew_stop_slow: 57.5 ps, from u_partition_5/u_identification.u_macro/clk to u_partition_1/u_contexts.g_context[11].entry[87]$_SDFF_PP0_/CLK, stop above 95 ps
+   PASS insertion_slow: 537.2 ps at u_partition_1/u_contexts.g_context[11].entry[87]$_SDFF_PP0_/CLK, limit 595 ps, over 35041 sinks (31400 inside partitions, 95 on other clocks left out)
+   PASS skew_fast: 34.3 ps, from 319.3 ps at u_partition_5/g_state_word[0].g_half[1].u_state.u_macro/wclk, limit 100 ps
+   FAIL parasitics_func_slow: 20 drivers with loads lack parasitics scan_enable {scan_in[152]} {scan_in[153]} {scan_in[154]}
+   FAIL setup_func_slow: WNS -0.0 ps, TNS -0.0 ps
+   FAIL hold_func_fast: WNS -0.3 ps, TNS -1.1 ps
+
+At the tree stage C6 read 81.0 ps of flat skew at SS and 96.4 ps (C5) routed; C7 reads 57.5 ps. As on C5 and C6, this
+stage's ``parasitics`` item fails (no estimate for the 20 nets that input ports drive) and its setup and hold are from
+before the global route's repairs.

@@ -114,6 +114,33 @@ proc structure_pins {group} {
         incr stage
     }
     lappend pins clkbuf_column_$group/Y u_partition_[expr {2 * $group}]/clk u_partition_[expr {2 * $group + 1}]/clk
+    if {[[ord::get_db_block] findInst clkbuf_spine_$group] != "NULL"} {
+        lappend pins clkbuf_spine_$group/Y
+    }
+    return $pins
+}
+
+# the loads of a structure net by instance, and the distance from its driver to each partition pin on it
+proc structure_net_loads {inst_name} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst == "NULL"} {
+        return "$inst_name: none"
+    }
+    set net [[$inst findITerm Y] getNet]
+    lassign [$inst getLocation] x y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set text "[$load getName] ([[$load getMaster] getName])"
+        if {[[$load getMaster] getName] eq "tfp_partition"} {
+            set box [$iterm getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+            append text [format " %.1f um away" [ord::dbu_to_microns $distance]]
+        }
+        lappend loads $text
+    }
+    return "$inst_name drives [llength $loads]: [join $loads {, }]"
 }
 
 # arrival of the rising clock at each level of the structure, late at the slow corner and early at the
@@ -137,6 +164,8 @@ proc report_clock_structure {file} {
             }
             puts $out [format "%-48s %10s %10s" $name {*}$times]
         }
+        puts $out [structure_net_loads clkbuf_column_$group]
+        puts $out [structure_net_loads clkbuf_spine_$group]
         set registers [quarter_registers $group]
         if {[llength $registers]} {
             set line [format "group %d quarter registers (%d)" $group [llength $registers]]

@@ -166,30 +166,45 @@ for {set group 0} {$group < 4} {incr group} {
     }
     set column_net($group) $tail
 
-    # the column point drives both partitions, the head of the quarter tree and, for group 1, the APB
-    # domain's test clock
+    # The column buffer drives the two partitions alone, so that the four column nets carry the same loads.
+    # The spine's clocks in the column, the head of the quarter tree, the late clock gates that the clock
+    # stage hangs on the column point and, for group 1, the APB domain's test clock, take the same branch end
+    # through a spine buffer beside it. On C5 and C6 the column nets carried these loads too, and the
+    # partitions' pins spread over 17 to 21 ps at SS on the routed top.
+    # Group 2 has no clock in the spine, and its spine buffer drives nothing: it loads the branch end as the
+    # others do (without it, column 2's pins came 6.7 ps early at the tree stage).
+    set branch_end [[[$block findInst clkbuf_column_$group] findITerm A] getNet]
+    set spine [structure_buffer $buffer_master clkbuf_spine_$group $column_x($group) \
+        [expr {$centre_y + $lane($group) * 6 * $row}]]
+    [$spine findITerm A] connect $branch_end
+    set spine_net [[$spine findITerm Y] getNet]
+    set spine_loads 0
     set quarter ""
     foreach load $loads {
         set inst [$load getInst]
         $load disconnect
         if {[[$inst getMaster] getName] eq "tfp_partition"} {
             $load connect $column_net($group)
-        } elseif {$inst == $apb_mux} {
+            continue
+        }
+        incr spine_loads
+        if {$inst == $apb_mux} {
             set apb_test [structure_buffer $buffer_master clkbuf_apb_test $column_x($group) [expr {$centre_y - 10 * $row}]]
-            [$apb_test findITerm A] connect $column_net($group)
+            [$apb_test findITerm A] connect $spine_net
             $load connect [[$apb_test findITerm Y] getNet]
         } else {
             if {$quarter eq ""} {
                 set quarter [structure_buffer $buffer_master clkbuf_quarter_$group $column_x($group) \
                     [expr {$centre_y + $lane($group) * 10 * $row}]]
-                [$quarter findITerm A] connect $column_net($group)
+                [$quarter findITerm A] connect $spine_net
             }
             $load connect [[$quarter findITerm Y] getNet]
         }
     }
     set quarter_net($group) [expr {$quarter eq "" ? "" : [[$quarter findITerm Y] getNet]}]
-    utl::info FLW 951 [format "group %d: root, %d branch stages over %.1f um, column point at x = %.3f um, %d loads" \
-        $group $branch_stages [expr {[path_length $path] / double($dbu)}] [expr {$column_x($group) / double($dbu)}] [llength $loads]]
+    utl::info FLW 951 [format "group %d: root, %d branch stages over %.1f um, column point at x = %.3f um, %d loads, %s" \
+        $group $branch_stages [expr {[path_length $path] / double($dbu)}] [expr {$column_x($group) / double($dbu)}] [llength $loads] \
+        [expr {$spine_loads ? "the spine buffer beside the column buffer for all but the partitions" : "the spine buffer unloaded"}]]
 }
 
 # The shift gates' latch and AND share one clock net, so their clock-gating hold at the fast corner is

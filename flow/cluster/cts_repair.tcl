@@ -95,7 +95,7 @@ if {$structure_delays} {
 # gate, is brought near the target: the mean partition pin arrival plus the partition's mean register
 # insertion at the slow corner (CLUSTER_PARTITION_REGISTER_PS), so that the top's registers are clocked
 # with the partitions' registers. An early set gets delay cells in front of its head, and a late gate
-# takes its clock from the column point through a buffer of its own. All of it lies below the column
+# takes its clock from the spine buffer at the column point through a buffer of its own. All of it lies below the column
 # points, so the branches stay matched.
 set partition_pins [get_pins u_partition_*/clk]
 set pins_slow [mean_arrival $partition_pins max]
@@ -152,7 +152,8 @@ for {set group 0} {$group < 4} {incr group} {
         continue
     }
     set quarter_net [[$quarter findITerm Y] getNet]
-    set column_net [[[$block findInst clkbuf_column_$group] findITerm Y] getNet]
+    # the spine buffer's net, which takes the same branch end as the column buffer
+    set column_net [[[$block findInst clkbuf_spine_$group] findITerm Y] getNet]
 
     # heads: the quarter's own register tree, then each gate
     set heads {}
@@ -185,7 +186,7 @@ for {set group 0} {$group < 4} {incr group} {
             estimate_parasitics -placement
             set head [$tap findITerm A]
             incr retaps
-            utl::info FLW 957 [format "group %d: %s from %.1f ps onto the column point, now %.1f ps" $group \
+            utl::info FLW 957 [format "group %d: %s from %.1f ps onto the spine buffer at the column point, now %.1f ps" $group \
                 [$inst getName] $mean [mean_arrival $pins max]]
             set mean [mean_arrival $pins max]
         }

@@ -467,6 +467,62 @@ build").
        partition's reason; nothing padded or cut.
      - "Chaiya-TFP specification", section Planned and measured sizes, and the release notes' placed cells.
 
+Release 1.1: skew margin
+------------------------
+
+Release 1.0's flat skew at SS is 94.4 ps against 100 ps. The plan for release 1.1 takes the partition's macro lead at
+SS from about 47 to about 30 ps and matches the columns' clock pins. Y1 to Y4 are the findings of a review of that
+plan against the release databases. The development builds P6 and C7 are recorded in "Skew margin: the partition's
+macro lead (P6) and the columns' pins (C7)"; the release 1.1 build itself has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 31 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - The hold check at a macro input pairs the launching register's early clock with the macro's late clock; on
+       the worst path into ``g_state_word[0].g_half[0]`` that lead is 9.0 ps at FF, not the 20.1 ps between the
+       early means, so a lead planned between means would put macro inputs onto the repair margin.
+     - high
+     - The lead is judged on each macro's worst hold path and on the hold slack it protects: no macro input under
+       the flow's 10 ps hold margin at FF, no hold cell on a macro input. On release 1.0 the other seven macros'
+       leads were already -1.6 to 8.4 ps, so "at least 9 ps at every macro" is not today's figure; it is not used
+       as the rule.
+     - P6: least macro input hold 10.2 ps at FF, 0 inputs under 10 ps, 0 hold cells on macro inputs, hold cells
+       5.71% of the partition's cell area; per-macro leads -8.3 to 3.7 ps (``make partition-clock``).
+   * - Y2
+     - A branch that scales like the register tree turns a lead at SS into about half of it at FF; the plan's leads
+       assumed otherwise.
+     - medium
+     - The SS lead is set and the FF lead follows from the branch's own scaling: the macro branch's buffers take the
+       RVT flavour, which adds about 2.8 times as much delay at SS as at FF, so the SS lead falls three times as
+       fast as the FF hold.
+     - P6: SS lead 46.7 to 29.0 ps, FF lead (early means) 20.1 to 14.5 ps; the trials on the release database in
+       the same record.
+   * - Y3
+     - The tap choice saw 36.6 / 13.5 ps, the routed partition 46.7 / 20.1 ps; a lead tuned on the tree stage's
+       estimates lands 10 ps off, or hold is repaired against a lead that routing restores.
+     - medium
+     - The tap choice aims its estimate plus the growth measured on release 1.0 (10.1 ps at SS); the lead itself is
+       set on the routed partition, in the last stage, by flavour swaps that change no wire, with the routed
+       database's parasitics; the branch stays in LVT until then, so the tree stage repairs no macro input.
+     - P6: the tap choice's ``FLW-0941`` line (46.7 ps expected, 46.7 ps routed) and the last stage's ``FLW-0978``
+       and ``FLW-0979`` lines beside the routed clock report.
+   * - Y4
+     - Single column pins moved by up to 12.4 ps between C5 and C6 on one placement, and column 2's two pins
+       differ by 7.0 ps on one buffer, so a match within 6 ps cannot be promised.
+     - low
+     - The cause of the columns' order was read from the tree: the column nets carried unequal loads (the quarter
+       tree's head, the APB test clock, the late gates' delay cells), column 0 the most and column 2 none. Each
+       column buffer now drives its two partitions alone, and a spine buffer beside it the rest. The match is
+       judged on the routed top; the skew budget does not rely on it.
+     - C7 tree stage: pins within 3.3 ps at SS; the routed figure in the same record.
+
 Model findings
 --------------
 

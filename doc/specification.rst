@@ -515,9 +515,13 @@ and take the clock of group 1 in the test modes. In ``func`` and ``capture`` the
 are balanced to each other.
 
 Core clock insertion delay is at most 595 ps with a skew of at most 100 ps over every core register, macros included,
-to balance with the parser and the traffic manager. The partition's own tree takes 116 to 190 ps of the insertion at
-SS, its macros 40 to 50 ps ahead of its registers, so that the read paths give the macro inputs their 50 ps of hold
-with few buffers.
+to balance with the parser and the traffic manager. The partition's own tree takes about 150 to 220 ps of the
+insertion at SS, counted from its clock port with the port's driving cell. Its macros hang on a branch of their own
+(a root buffer on the clock port's net, a trunk buffer at their centre and one buffer beside each macro's clock
+pins) and lead the registers' mean late arrival at SS by about 30 ps. The lead is set on the routed partition, in
+its last stage, by giving some of the branch's buffers the RVT flavour of their own footprint, which adds about 2.8
+times as much delay at SS as at FF and changes no wire; each swap is kept only if every macro input keeps at least
+10 ps of hold slack at FF, the flow's hold margin, so that no macro input needs a hold cell.
 
 Clock distribution at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -533,14 +537,19 @@ Above the quarter trees the top's clock is built by script (``flow/cluster/cts.t
   columns 0 and 1 or between columns 2 and 3, and on to its column point, the centre of its column. Every branch is
   246.5 um long and carries three ``BUFx12f`` stages at equal fractions of its length, the last of them at the column
   point. No branch holds a delay cell. Clock nets are routed on M5 and above, so every branch runs on M6.
-* Column points. The column buffer drives both partitions' ``clk`` pins, which lie at the centre of their port edges
-  55.5 um above and below it, and the head of its quarter tree. The tree builder builds only the quarter trees and
-  the APB domain's tree.
+* Column points. The column buffer drives only the two partitions' ``clk`` pins, which lie at the centre of their
+  port edges 55.5 um above and below it, so that the four column nets carry the same loads. A spine buffer beside
+  it, on the same branch end, drives the rest of the column: the head of its quarter tree, the late clock gates and,
+  in column 1, the APB domain's test clock. Column 2 has no register in the spine, and its spine buffer is unloaded,
+  so that every branch end carries the same two buffers. The tree builder builds only the quarter trees and the APB
+  domain's tree.
 * Quarters. Each set of registers behind one head, the quarter tree's own registers or one clock gate, is brought
-  into the partitions' window, the mean partition pin arrival plus 153 ps at SS. An early set gets delay cells
-  in front of its head. A late clock gate (the ingress frame register and the hashed key, each about 57 ps late)
-  takes its clock from the column point through a buffer of its own.
-* APB domain. In the test modes its registers take group 1's clock from column point 1 through the APB root
+  into the partitions' window, the mean partition pin arrival plus 188 ps at SS (the partitions' mean register
+  insertion measured by flat timing). An early set gets delay cells in front of its head. A late clock gate takes
+  its clock from the spine buffer at the column point through a buffer of its own (on C6 the ingress frame
+  register and the hashed key, each about 57 ps late; none on C7, whose quarter trees hang on the lightly loaded
+  spine buffers).
+* APB domain. In the test modes its registers take group 1's clock from column point 1's spine buffer through the APB root
   multiplexer, so that in ``shift`` they arrive with the rest of group 1.
 
 The flow reports the arrival at each level of this structure after the tree, at global route and on the routed top

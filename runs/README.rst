@@ -214,3 +214,15 @@ macros, taps and fill.
      - 0
      - 4,119
      - ``release_1_0.rst``
+   * - P6
+     - partition
+     - 108829f
+     - rebuilt from the tree stage to GDS; the last stage sets the macros' clock lead (SS 46.7 to 29.0 ps);
+       ``tfp_partition`` and ``tfp_partition_shift`` SIGNOFF PASS (full runs)
+     - +14.6
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 3,596
+     - ``skew_margin_1.rst``

@@ -304,3 +304,75 @@ Flat timing on the tree stage's database (placement parasitics, the routed P6 in
 At the tree stage C6 read 81.0 ps of flat skew at SS and 96.4 ps (C5) routed; C7 reads 57.5 ps. As on C5 and C6, this
 stage's ``parasitics`` item fails (no estimate for the 20 nets that input ports drive) and its setup and hold are from
 before the global route's repairs.
+
+C7 routed
+~~~~~~~~~
+
+The later stages ran as in release 1.0 (``make cluster-grt``, ``cluster-route``, ``cluster-eco``,
+``cluster-final``; 1,004, 3,346, 1,471 and 587 s). The global route's check (``5_1_grt_check_func.log``):
+
+.. code-block:: text
+
+   func     setup SS     14.1 ps  setup FF    241.2 ps  hold FF      6.5 ps  hold SS     25.0 ps
+   func     hold FF      6.5 ps on the scan paths (limit 6),     19.1 ps on the rest (limit 15)
+   func     hold cells 1670 cells, 170.4 um2: si 1059 input_port 274 from_partition 0 to_partition 0 output_port 0 top 337, 3.73% of 4568.5 um2 of cells (limit 6%)
+
+The repair stage after the route (``FLW-0980``, ``FLW-0987``) and its checks on the routed database (``5_7_eco_check_*.log``):
+
+.. code-block:: text
+
+   [INFO FLW-0980] hold ECO in func: 8 cells new or resized, 8 wires removed; before it, hold -14.5 ps at FF and setup 51.3 ps at SS
+   [INFO FLW-0987] hold ECO in capture: nothing to repair (hold 9.6 ps at FF, setup 1521.2 ps at SS); the database is left as it was
+   [INFO FLW-0987] hold ECO in shift: nothing to repair (hold 7.1 ps at FF, setup 281.9 ps at SS); the database is left as it was
+   func     slow  setup     51.4 ps
+   func     fast  hold       5.0 ps
+   capture  fast  hold       9.6 ps
+   shift    fast  hold       7.1 ps
+
+The route took 14.5 ps more hold from ``func`` than the global route's margin allowed for (the repair stage took it
+with 8 cells; release 1.0's route needed 7), so X1's weakness of the repair stage stays as listed. The final top
+(``6_slack.rpt``, ``6_hold.rpt``, ``FLW-0960``): setup 51.4 ps at SS (release 1.0: 90.0 ps), hold 5.0 ps at FF,
+0 router markers, 1,725 hold cells, 3.85% of the top's cell area (release 1.0: 3.09%). With P6's 2,048 a partition,
+hold cells are 1,848 of 33,843 um2 over both levels, 5.46% (release 1.0: 5.36%).
+
+The partitions' clock pins on the final database (``6_clock_structure.rpt``, late at SS, early at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Pins
+     - C6 SS
+     - C7 SS
+     - C6 FF
+     - C7 FF
+   * - 0
+     - ``u_partition_0``, ``_1``
+     - 282.3, 282.8
+     - 276.1, 276.4
+     - 168.9, 169.4
+     - 163.1, 163.4
+   * - 1
+     - ``u_partition_2``, ``_3``
+     - 269.4, 270.3
+     - 270.4, 270.2
+     - 159.8, 160.5
+     - 158.2, 158.0
+   * - 2
+     - ``u_partition_4``, ``_5``
+     - 265.6, 272.6
+     - 271.5, 271.1
+     - 155.0, 161.8
+     - 159.1, 158.8
+   * - 3
+     - ``u_partition_6``, ``_7``
+     - 277.6, 277.4
+     - 271.6, 271.9
+     - 166.1, 165.9
+     - 159.2, 159.5
+
+The pins spread over 6.2 ps at SS (270.2 to 276.4) and 5.4 ps at FF, against 17.2 and 14.4 ps on C6; the two pins
+of a column are within 0.5 ps of each other. Column 0 is still the latest, by 4.5 ps: its last branch stage, from
+``clkbuf_branch_0_2`` to ``clkbuf_column_0``, takes 45.4 ps at SS against 36.8 to 38.3 ps in the other groups
+(the routed wire of that segment; the column nets themselves now differ by under 1 ps). That is within the drift
+the plan allows for, and the skew budget does not count on it.

@@ -25,6 +25,14 @@ it, and fails its check instead (a 20 ps repair on a copy of C5: -57.2 ps; the r
 most of the top's hold cells sit on scan paths between clock leaves (904 of 1,377), since the chains are stitched
 before the tree. `signoff/pending` holds only the early run's two rows, each with its reason.
 
+**Release 1.1 is in preparation and not released.** It takes flat skew at SS down from 94.4 ps, with the
+partition's macro clock lead set on the routed partition and the top's column buffers driving the partitions
+alone. Commits 108829f and 9f93e69 change the flow's stages, so `make signoff` on this branch no longer rebuilds
+release 1.0's databases; release 1.0 stays commit 9f03f39 and builds as it is. The development builds are P6 (the
+partition, `tfp_partition` and `tfp_partition_shift` SIGNOFF PASS in full runs) and C7 (the top on P6's views),
+recorded in `runs/skew_margin_1.rst`. The release 1.1 build (`make signoff SIGNOFF_FLAGS=--release` from a clean
+clone) has not been run, and the table below gives release 1.0's figures.
+
 **RTL freeze.** The RTL is frozen from commit ea733b8. A later change to `rtl/` needs a reason from a report, a
 review or a failing test, named in its commit message. Coverage runs in CI. No RTL changed after the freeze: the
 delay line's SLVT stages and the SLVT root cells are swapped and added by the flow.

@@ -226,3 +226,15 @@ macros, taps and fill.
      - 0
      - 3,596
      - ``skew_margin_1.rst``
+   * - C7
+     - cluster
+     - 9f93e69
+     - rebuilt from placement on P6's views with column and spine buffers, to GDS and views; flat skew 62.9 ps at
+       SS, pins within 6.2 ps; flat timing of every mode passes
+     - +51.4
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 4,569
+     - ``skew_margin_1.rst``

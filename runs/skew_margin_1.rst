@@ -376,3 +376,74 @@ of a column are within 0.5 ps of each other. Column 0 is still the latest, by 4.
 ``clkbuf_branch_0_2`` to ``clkbuf_column_0``, takes 45.4 ps at SS against 36.8 to 38.3 ps in the other groups
 (the routed wire of that segment; the column nets themselves now differ by under 1 ps). That is within the drift
 the plan allows for, and the skew budget does not count on it.
+
+Flat timing of C7 (``make flat-timing``: the top's and P6's netlists with each copy's parasitics, one session a
+mode and corner; ``build/flat``; 1,460 s), every item PASS:
+
+.. code-block:: text
+
+   PASS skew_slow: 62.9 ps, from 417.5 ps at u_partition_3/u_identification.u_macro/clk, limit 100 ps
+   PASS insertion_slow: 480.4 ps at u_stream_hash/g_entry[9].u_key_high/q[0]$_SDFF_PN0_/CLK, limit 595 ps, over 35041 sinks (31400 inside partitions, 95 on other clocks left out)
+   PASS skew_fast: 43.9 ps, from 272.0 ps at u_partition_3/g_state_word[0].g_half[1].u_state.u_macro/wclk, limit 100 ps
+   PASS insertion_fast: 315.9 ps at u_ingress/u_frame/q[8]$_DFF_P_/CLK, limit 595 ps, over 35041 sinks (31400 inside partitions, 95 on other clocks left out)
+   PASS setup_func_slow: WNS 23.4 ps, TNS 0.0 ps
+   PASS hold_func_fast: WNS 5.0 ps, TNS 0.0 ps
+   CLASS func_slow inside_partition   setup     23.4 ps  hold     16.0 ps
+   CLASS func_slow inside_top         setup     58.3 ps  hold     22.9 ps
+   CLASS func_slow partition_to_top   setup     39.9 ps  hold    136.4 ps
+   CLASS func_fast inside_partition   setup    437.7 ps  hold      5.1 ps
+   PASS hold_shift_fast: WNS 7.1 ps, TNS 0.0 ps
+   PASS scan_clk_slew_typ: 53.1 ps at most over 10 pins, limit 60 ps
+   PASS hold_capture_fast: WNS 7.3 ps, TNS 0.0 ps
+
+.. list-table:: Release 1.0 against C7 (flat timing of the final databases)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - C7
+   * - Flat skew at SS / FF
+     - 94.4 / 64.6 ps
+     - 62.9 / 43.9 ps
+   * - Insertion at SS / FF
+     - 487.3 / 324.3 ps
+     - 480.4 / 315.9 ps
+   * - Earliest sink at SS
+     - 392.9 ps, a partition's parameter SRAM
+     - 417.5 ps, a partition's identification SRAM
+   * - Partitions' pin spread at SS / FF
+     - 17.2 / 14.4 ps
+     - 6.2 / 5.4 ps
+   * - Flat hold at FF, func / capture / shift
+     - 3.4 (inside a partition) / 5.7 / 5.4 ps
+     - 5.0 (inside the top; 5.1 inside a partition) / 7.3 / 7.1 ps
+   * - Flat setup at SS, func
+     - 11.4 ps
+     - 23.4 ps (inside a partition)
+   * - Top setup at SS (flow, final)
+     - 90.0 ps
+     - 51.4 ps
+   * - Hold cells, top / both levels
+     - 3.09% / 5.36%
+     - 3.85% / 5.46%
+
+Flat skew at SS is 62.9 ps, under the 80 ps asked and the 75 ps aimed at, from the partition's smaller spread
+(-19.8 ps) and the matched pins (-11 ps). The worst hold inside the partitions in flat timing is 5.1 ps at FF, so
+every macro input keeps at least that at the top, with the 10 ps margin of the partition alone less the 4 to 6 ps
+that flat timing takes. Setup inside the partitions in flat timing is 23.4 ps at SS.
+
+The stagger gaps on C7's routed database with its own parasitics (``make stagger-routed``,
+``stagger_slow.log`` and ``stagger_fast.log``): 955.0, 565.3, 964.4 and 525.6 ps at SS, 567.4, 1,150.1, 579.9 and
+1,130.8 ps at FF, ``STAGGER PASS`` at both corners (release 1.0: at least 516.1 ps). The chains and the tester's
+bands are unchanged in design; their figures come again from the release 1.1 build's runs.
+
+5. Still open
+-------------
+
+- The release 1.1 build has not been run: ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of the release
+  1.1 commit, with its four verdicts, ``make checks`` and the record ``release_1_1.rst``. The full sign-off runs of
+  the top on C7 were not part of this record (``tfp_cluster`` was started at its end).
+- The plan's rule that the hold lead stays at least 9 ps at every macro is not met as written (section 2); the hold
+  it stands for is.
+- The repair stage after the route took 8 ``func`` hold cells on C7 (14.5 ps lost from the global route to the
+  route); X1's placement weakness stays listed.

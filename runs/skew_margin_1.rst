@@ -440,9 +440,20 @@ bands are unchanged in design; their figures come again from the release 1.1 bui
 5. Still open
 -------------
 
+- The full sign-off of C7, ``make signoff-tfp_cluster`` (not ``--release``), passed 30 checks and failed one,
+  ``record``: ``runs/signoff.csv`` holds release 1.0's figures, and C7's setup differs by more than the tolerance.
+
+  .. code-block:: text
+
+     FAIL  record       22 of 23 items passed, 0 s
+             fail setup_slack_ns: 0.051398, recorded as 0.089982 (within 0.0222)
+     SIGNOFF FAIL tfp_cluster (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, faults
+     figures: ... power_mw=324.64 ... setup_slack_ns=0.051398 hold_slack_ns=0.005021 ...
+
+  The figures are written to ``runs/signoff.csv`` by a run with ``--record``, which was not run here (about 50
+  minutes a run); ``tfp_cluster_shift`` was not run on C7.
 - The release 1.1 build has not been run: ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of the release
-  1.1 commit, with its four verdicts, ``make checks`` and the record ``release_1_1.rst``. The full sign-off runs of
-  the top on C7 were not part of this record (``tfp_cluster`` was started at its end).
+  1.1 commit, with its four verdicts, ``make checks`` and the record ``release_1_1.rst``.
 - The plan's rule that the hold lead stays at least 9 ps at every macro is not met as written (section 2); the hold
   it stands for is.
 - The repair stage after the route took 8 ``func`` hold cells on C7 (14.5 ps lost from the global route to the

@@ -29,8 +29,10 @@ before the tree. `signoff/pending` holds only the early run's two rows, each wit
 partition's macro clock lead set on the routed partition and the top's column buffers driving the partitions
 alone. Commits 108829f and 9f93e69 change the flow's stages, so `make signoff` on this branch no longer rebuilds
 release 1.0's databases; release 1.0 stays commit 9f03f39 and builds as it is. The development builds are P6 (the
-partition, `tfp_partition` and `tfp_partition_shift` SIGNOFF PASS in full runs) and C7 (the top on P6's views),
-recorded in `runs/skew_margin_1.rst`. The release 1.1 build (`make signoff SIGNOFF_FLAGS=--release` from a clean
+partition, `tfp_partition` and `tfp_partition_shift` SIGNOFF PASS in full runs) and C7 (the top on P6's views:
+flat skew 62.9 ps at SS, flat timing passes in every mode; its full `tfp_cluster` run fails only `record`, since
+`runs/signoff.csv` still holds release 1.0's setup figure, so C7 is not signed off), recorded in
+`runs/skew_margin_1.rst`. The release 1.1 build (`make signoff SIGNOFF_FLAGS=--release` from a clean
 clone) has not been run, and the table below gives release 1.0's figures.
 
 **RTL freeze.** The RTL is frozen from commit ea733b8. A later change to `rtl/` needs a reason from a report, a

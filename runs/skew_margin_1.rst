@@ -451,10 +451,31 @@ bands are unchanged in design; their figures come again from the release 1.1 bui
      figures: ... power_mw=324.64 ... setup_slack_ns=0.051398 hold_slack_ns=0.005021 ...
 
   The figures are written to ``runs/signoff.csv`` by a run with ``--record``, which was not run here (about 50
-  minutes a run); ``tfp_cluster_shift`` was not run on C7.
+  minutes a run); ``tfp_cluster_shift`` was not run on C7. Section 6 records them.
 - The release 1.1 build has not been run: ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of the release
   1.1 commit, with its four verdicts, ``make checks`` and the record ``release_1_1.rst``.
 - The plan's rule that the hold lead stays at least 9 ps at every macro is not met as written (section 2); the hold
   it stands for is.
 - The repair stage after the route took 8 ``func`` hold cells on C7 (14.5 ps lost from the global route to the
   route); X1's placement weakness stays listed.
+
+6. The figures recorded
+-----------------------
+
+``runs/signoff.csv`` was renewed from P6 and C7 by ``--only`` runs with ``--record`` of the groups whose figures it
+holds (``bench``, ``size``, ``placement``, ``routing``, ``power``, ``slack``, ``constrained``, ``exceptions``,
+``goals``), each with its own ``--out``: ``tfp_cluster`` and ``tfp_cluster_shift`` on C7 (6 jobs each, side by side,
+1,026 s and 1,045 s), then ``tfp_partition`` and ``tfp_partition_shift`` on P6 (2 jobs each, 1,007 s and 813 s). Each ran its nine
+groups to PASS (``SIGNOFF PARTIAL``, since the other groups were left out; ``record`` is not judged in a run that
+writes it). The rows that changed:
+
+.. code-block:: text
+
+   tfp_cluster        setup_slack_ns  0.089982 -> 0.051398   hold_slack_ns 0.005114 -> 0.005021
+                      power_mw        324.486  -> 324.636    cell_area_um2 4118.84 -> 4141.67
+                      wire_length_um  637236   -> 633176
+   tfp_cluster_shift  the same, power_mw 146.079 -> 146.115
+   tfp_partition      setup_slack_ns  0.012388 -> 0.014599   power_mw 39.875 -> 39.8728
+   tfp_partition_shift  setup_slack_ns 0.012388 -> 0.014599 power_mw 17.2328 -> 17.2322
+
+The whole runs of every group, with ``record`` judged against these rows, are the release 1.1 build's.

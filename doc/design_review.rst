@@ -473,7 +473,8 @@ Release 1.1: skew margin
 Release 1.0's flat skew at SS is 94.4 ps against 100 ps. The plan for release 1.1 takes the partition's macro lead at
 SS from about 47 to about 30 ps and matches the columns' clock pins. Y1 to Y4 are the findings of a review of that
 plan against the release databases. The development builds P6 and C7 are recorded in "Skew margin: the partition's
-macro lead (P6) and the columns' pins (C7)"; the release 1.1 build itself has not been run yet.
+macro lead (P6) and the columns' pins (C7)"; the release 1.1 build, whose partition and top equal P6 and C7 (run
+record "Release 1.1: the clean build"), covers each row again.
 
 .. list-table::
    :header-rows: 1
@@ -494,7 +495,8 @@ macro lead (P6) and the columns' pins (C7)"; the release 1.1 build itself has no
        leads were already -1.6 to 8.4 ps, so "at least 9 ps at every macro" is not today's figure; it is not used
        as the rule.
      - P6: least macro input hold 10.2 ps at FF, 0 inputs under 10 ps, 0 hold cells on macro inputs, hold cells
-       5.71% of the partition's cell area; per-macro leads -8.3 to 3.7 ps (``make partition-clock``).
+       5.71% of the partition's cell area; per-macro leads -8.3 to 3.7 ps (``make partition-clock``). Release 1.1
+       build: the same figures (its ``make partition-clock``, ``6_hold.rpt``), section 5 of its record.
    * - Y2
      - A branch that scales like the register tree turns a lead at SS into about half of it at FF; the plan's leads
        assumed otherwise.
@@ -503,7 +505,7 @@ macro lead (P6) and the columns' pins (C7)"; the release 1.1 build itself has no
        RVT flavour, which adds about 2.8 times as much delay at SS as at FF, so the SS lead falls three times as
        fast as the FF hold.
      - P6: SS lead 46.7 to 29.0 ps, FF lead (early means) 20.1 to 14.5 ps; the trials on the release database in
-       the same record.
+       the same record. Release 1.1 build: the same ``FLW-0979`` line and clock report.
    * - Y3
      - The tap choice saw 36.6 / 13.5 ps, the routed partition 46.7 / 20.1 ps; a lead tuned on the tree stage's
        estimates lands 10 ps off, or hold is repaired against a lead that routing restores.
@@ -512,7 +514,7 @@ macro lead (P6) and the columns' pins (C7)"; the release 1.1 build itself has no
        set on the routed partition, in the last stage, by flavour swaps that change no wire, with the routed
        database's parasitics; the branch stays in LVT until then, so the tree stage repairs no macro input.
      - P6: the tap choice's ``FLW-0941`` line (46.7 ps expected, 46.7 ps routed) and the last stage's ``FLW-0978``
-       and ``FLW-0979`` lines beside the routed clock report.
+       and ``FLW-0979`` lines beside the routed clock report. Release 1.1 build: the same lines.
    * - Y4
      - Single column pins moved by up to 12.4 ps between C5 and C6 on one placement, and column 2's two pins
        differ by 7.0 ps on one buffer, so a match within 6 ps cannot be promised.

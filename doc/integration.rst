@@ -160,7 +160,7 @@ with a skew of at most 100 ps. The parser and the traffic manager should balance
 insertion, because the port budgets count from the mean clock arrival at the block's port registers. The ``clk`` pin
 is at the centre of the south edge.
 
-Measured on the release build (record "Release 1.0: the clean build"), with both levels' netlists and parasitics
+Measured on the release 1.1 build (record "Release 1.1: the clean build"), with both levels' netlists and parasitics
 read flat (``make checks``, item ``flat-timing``), over every core register and memory clock pin:
 
 .. list-table::
@@ -171,23 +171,23 @@ read flat (``make checks``, item ``flat-timing``), over every core register and 
      - Skew
      - Mean arrival at the port registers
    * - SS
-     - 487.3 ps
-     - 94.4 ps
-     - 431.8 ps
+     - 480.4 ps
+     - 62.9 ps
+     - 427.8 ps
    * - TT
      - not measured flat
      - not measured flat
-     - 333.4 ps
+     - 330.8 ps
    * - FF
-     - 324.3 ps
-     - 64.6 ps
-     - 281.2 ps
+     - 315.9 ps
+     - 43.9 ps
+     - 279.1 ps
 
 The mean arrivals are ``signoff``'s, from the top's timing with the partition's model (release run of
 ``tfp_cluster``, item ``port_skew/func/CORNER/core_clk``); the parser and the traffic manager balance to them. The
-skew's 5.6 ps to its limit at SS is the block's least margin (release notes, Known limits).
+skew leaves 37.1 ps to its limit at SS (release 1.0: 94.4 ps, 5.6 ps to spare; release notes, Known limits).
 
-The partitions' clock pins, from the top's final timing report of the release build (``6_clock_structure.rpt``,
+The partitions' clock pins, from the top's final timing report of the release 1.1 build (``6_clock_structure.rpt``,
 late arrival at SS and early arrival at FF, ps); each partition adds its own insertion behind its pin:
 
 .. list-table::
@@ -199,23 +199,23 @@ late arrival at SS and early arrival at FF, ps); each partition adds its own ins
      - FF
    * - 0
      - ``u_partition_0``, ``u_partition_1``
-     - 282.3, 282.8
-     - 168.9, 169.4
+     - 276.1, 276.4
+     - 163.1, 163.4
    * - 1
      - ``u_partition_2``, ``u_partition_3``
-     - 269.4, 270.3
-     - 159.8, 160.5
+     - 270.4, 270.2
+     - 158.2, 158.0
    * - 2
      - ``u_partition_4``, ``u_partition_5``
-     - 265.6, 272.6
-     - 155.0, 161.8
+     - 271.5, 271.1
+     - 159.1, 158.8
    * - 3
      - ``u_partition_6``, ``u_partition_7``
-     - 277.6, 277.4
-     - 166.1, 165.9
+     - 271.6, 271.9
+     - 159.2, 159.5
 
-In ``shift`` the group means at the top's registers are 0.482, 1.677 and 1.716 ns at SS for groups 0, 1 and 3, and
-0.316, 1.026 and 1.057 ns at FF, as ``scripts/shift_edges.tcl`` measured them on the release build; ``signoff``'s
+In ``shift`` the group means at the top's registers are 0.477, 1.679 and 1.700 ns at SS for groups 0, 1 and 3, and
+0.316, 1.028 and 1.044 ns at FF, as ``scripts/shift_edges.tcl`` measured them on the release 1.1 build; ``signoff``'s
 port-register means in the same run agree to the picosecond.
 
 Resets and bring-up sequence
@@ -367,9 +367,10 @@ the rising edge for groups 0 and 1, the falling edge for groups 2 and 3. Each gr
 band of strobe times. A band encloses, at SS, TT and FF, half a period (2.0 ns) after the mean arrival of the group's
 edge at its registers, with at least 50 ps to spare on each side, so any tester time inside it meets the shift
 timing at every corner. The bands were fixed from the group edges of C4 (run S1) with 100 ps to spare; on the
-release build the least spare is 68.4 ps (group 0 at SS, band end 2.55 ns against 2.0 ns after 481.6 ps) and the
-ports' least slack in ``shift`` is +294.6 ps (setup of group 1's outputs at SS) and +1.124 ns (hold, group 3's
-inputs at SS), from ``scripts/shift_edges.tcl`` at SS, TT and FF (record "Release 1.0: the clean build"). The nominal time, the middle of the band, is what the tester uses and what the project's
+release 1.1 build the least spare is 71.1 ps (group 1 at SS, band end 3.75 ns against 2.0 ns after 1,678.9 ps;
+release 1.0: 68.4 ps, group 0) and the ports' least slack in ``shift`` is +281.9 ps (setup of group 1's outputs at
+SS) and +1.136 ns (hold, group 3's inputs at SS), from ``scripts/shift_edges.tcl`` at SS, TT and FF (record
+"Release 1.1: the clean build"). The nominal time, the middle of the band, is what the tester uses and what the project's
 scan simulation drives and strobes at. A chain's group is listed in "Chaiya-TFP scan chains".
 
 .. list-table:: Tester bands in ``shift``, in ns from the group's edge of ``scan_clk`` at the pin
@@ -380,32 +381,32 @@ scan simulation drives and strobes at. A chain's group is listed in "Chaiya-TFP 
      - Drive band (``scan_in`` and inputs)
      - Strobe band (``scan_out`` and outputs)
      - Nominal drive and strobe
-     - Group edge, mean over its registers (FF / TT / SS), release build
+     - Group edge, mean over its registers (FF / TT / SS), release 1.1 build
    * - 0
      - rising
      - 2.15 to 2.55
      - 2.15 to 2.55
      - 2.35
-     - 0.316 / 0.374 / 0.482
+     - 0.316 / 0.373 / 0.477
    * - 1
      - rising
      - 2.90 to 3.75
      - 2.90 to 3.75
      - 3.325
-     - 1.026 / 1.252 / 1.677
+     - 1.028 / 1.255 / 1.679
    * - 2
      - falling
      - 1.90 to 2.60
      - 1.90 to 2.60
      - 2.25
-     - no port register on the top; partition clock pins 0.199 to 0.239 (FF), 0.296 to 0.351 (SS), plus the
+     - no port register on the top; partition clock pins 0.201 to 0.234 (FF), 0.298 to 0.347 (SS), plus the
        partition's own insertion
    * - 3
      - falling
      - 2.90 to 3.80
      - 2.90 to 3.80
      - 3.35
-     - 1.057 / 1.287 / 1.716
+     - 1.044 / 1.273 / 1.700
 
 A drive time counts to the group's next edge: an input driven at 2.35 ns after a rising edge is taken by the next
 rising edge. A strobe time counts from the edge that shifted the bit out, so group 3's strobe at 3.35 ns after a

@@ -1,14 +1,90 @@
-Chaiya-TFP release 1.0 notes
-============================
+Chaiya-TFP release notes
+========================
 
-Release 1.0 of Chaiya-TFP is the block ``tfp_cluster`` with its eight copies of the hardened partition
-``tfp_partition``, built in ASAP7 at 900 MHz from one commit of this repository by ``make signoff`` and judged by the
-machine's ``signoff`` command with ``--release``. The build's record is the run record "Release 1.0: the clean
-build"; this note says what the hand-off holds, where its figures come from, how to rebuild it, and what is known to
-be short of the specification or was not run.
+Each release of Chaiya-TFP is the block ``tfp_cluster`` with its eight copies of the hardened partition
+``tfp_partition``, built in ASAP7 at 900 MHz from one commit of this repository by ``make signoff`` and judged by
+the machine's ``signoff`` command with ``--release``. Release 1.1 is the current release; release 1.0 stays
+buildable from its own commit. The builds' records are the run records "Release 1.1: the clean build" and "Release
+1.0: the clean build"; these notes say what each hand-off holds, where its figures come from, how to rebuild it,
+and what is known to be short of the specification or was not run.
+
+Release 1.1
+-----------
 
 Release commit
---------------
+~~~~~~~~~~~~~~
+
+The release commit is b9d760b. Against release 1.0 (9f03f39) the RTL, the constraints, the testbench, the
+interface and the list of views are unchanged; the flow changes in three places, all for the core clock's skew
+(design review, section Release 1.1: skew margin, Y1 to Y4):
+
+* The partition's macro clock lead is set on the routed partition, in its last stage: macro branch buffers take the
+  RVT flavour of their footprint (no wire changes), and a swap is kept only if no macro input falls under 10 ps of
+  hold at FF (``flow/partition/eco_swaps.tcl``, ``FLW-0978`` and ``FLW-0979``). The lead at SS between the late
+  means falls from 46.7 to 29.0 ps, and the partition's own spread from 74.1 to 54.3 ps.
+* The tree stage's tap choice aims its estimate plus the growth to the routed partition measured on release 1.0
+  (10.1 ps at SS; ``FLW-0941`` prints both).
+* At the top each column buffer drives its two partitions' clock pins alone; a spine buffer on the same branch end
+  drives the quarter tree, the APB test clock and the late gates (``flow/cluster/cts.tcl``). The partitions' pins
+  come within 6.2 ps of each other at SS, against 17.2 ps.
+
+The commit itself renews ``runs/signoff.csv`` from the development builds P6 and C7, whose flow it is (run record
+"Skew margin: the partition's macro lead (P6) and the columns' pins (C7)"). Later commits change documents and run
+records only, unless the README names another release commit.
+
+Status of the release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release build started from an empty ``build/`` and repeated P6's partition and C7's top byte for byte (dates in
+SPEF and GDS aside). When these notes were written, ``tfp_partition``, ``tfp_partition_shift`` and ``tfp_cluster``
+had given SIGNOFF PASS in their ``--release`` runs, and ``tfp_cluster_shift`` and ``make checks`` were still running;
+release 1.1 is not signed off until all five have passed (record "Release 1.1: the clean build").
+
+What the hand-off holds
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The same files as release 1.0's, listed below, built by the same ``views`` stage and checked by
+``scripts/check_views.sh``. An integrator who had release 1.0's views sees new clock arrivals (integration notes,
+section Clocks), the top's smaller setup margin (+51.4 ps against +90.0 ps at SS, still positive in every mode) and
+slightly more hold cells at the top (3.85% of its cell area against 3.09%); ports, pins, timing arcs and modes are
+unchanged.
+
+How to rebuild it
+~~~~~~~~~~~~~~~~~
+
+As for release 1.0 below, from a clean checkout of b9d760b: ``make signoff SIGNOFF_FLAGS=--release``, with the same
+stages and thread counts. The stage times are in the record "Release 1.1: the clean build", section 1.
+
+Known limits
+~~~~~~~~~~~~
+
+* Flat core clock skew is no longer the block's least margin: 62.9 ps at SS in C7's flat timing (release 1.0: 94.4 ps), against 100 ps; the release build's own figure
+  comes from its ``make checks``.
+* The plan's rule that each macro keeps a hold lead of at least 9 ps at FF is not met as written: on each macro's
+  worst hold path the lead is -8.3 to 3.7 ps (release 1.0: -1.6 to 9.0, 9.0 at one macro only). What it protects is
+  kept: no macro input under the flow's 10 ps hold margin at FF (least 10.2 ps), no hold cell on a macro input
+  (design review, Y1).
+* The repair stage after the detailed route (design review, X1) took 8 ``func`` hold cells (release 1.0: 7). Its weakness stays as in release
+  1.0: it cannot yet place a hold cell on an input port's path where ``func`` setup does not pay for it, and fails
+  its check instead.
+* Most of the top's hold cells sit on scan paths between clock leaves, since the chains are stitched before the tree
+  (design review, X3): 1,062 of the top's 1,677 hold cells by class (``scripts/hold_classes.tcl``), 2,196 of 3,712 scan paths across
+  leaves.
+* Sizes, ``signoff/pending`` and the SRAM macros' estimated figures are as for release 1.0 below; the placed cells
+  over both levels are 224,100 on the release build's final databases (8 x 24,335 + 29,420).
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+As for release 1.0 below: the Murphi models, flat timing at TT in ``func`` and ``capture``, the flow's own ``make
+lvs``, antenna rules (the kit has none), ATPG, the arrays' self-test and dynamic supply noise. Nothing here has been
+made in silicon.
+
+Release 1.0
+-----------
+
+Release commit
+~~~~~~~~~~~~~~
 
 The release commit is 9f03f39. Its RTL, constraints and flow are those of the top's fourth closure round C6 (run
 record "C6: the top's fourth closure round", commits f268e7f to 84a1bba) and of the partition's clean rebuild S1;
@@ -18,7 +94,7 @@ documents, run records and the project's probe scripts, not the stages of ``make
 another release commit.
 
 Status of the release build
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The build ran in one session from an empty ``build/``, without a cut: 5 hours 26 minutes from the start of
 ``partition-final`` to the end of ``signoff-checks``. Its databases equal S1's partition and C6's top byte for byte
@@ -40,7 +116,7 @@ power 324.49 mW in ``func`` and 146.08 mW in ``shift``; static drop over both le
 of VDD and 1.946% of VSS in ``func``, against 3%.
 
 What the hand-off holds
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The views are built by ``make signoff`` (stage ``views``) into ``build/views/partition`` and
 ``build/views/cluster``; none of them is kept in the repository. ``scripts/check_views.sh`` checks that each of the
@@ -105,7 +181,7 @@ The repository's files that go with them:
      - the run records, ``runs/README.rst`` as their index, and ``runs/signoff.csv`` with the recorded figures
 
 How to rebuild it
------------------
+~~~~~~~~~~~~~~~~~
 
 From a clean checkout of the release commit, with the tools that the README lists, ``make signoff
 SIGNOFF_FLAGS=--release`` builds both levels to GDS and views, runs ``signoff run --release`` on
@@ -127,7 +203,7 @@ The release build's stage times on 15 cores (record "Release 1.0: the clean buil
 side by side beside the top's stages; the top's two release runs took 3,034 s and 3,008 s one after another on 8 jobs, and ``make checks`` 1,828 s. The top's detailed route peaked at 21.2 GB.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 Each limit below is listed in the README too; the design review gives the finding behind each.
 
@@ -158,7 +234,7 @@ Each limit below is listed in the README too; the design review gives the findin
   estimates (integration notes, section Estimates and unchecked items).
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 * The Murphi models (``make model``) were not run in the release build; they are not part of ``make signoff``, and
   their last results are those of "Chaiya-TFP protocol and pipeline models".

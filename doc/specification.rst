@@ -950,7 +950,7 @@ levels. The planned sizes are now the measured ones, since the design is at its 
 padded or cut to meet an estimate: about 22,600 cells a partition and 25,000 at the top, about 224,000 placed cells
 over both levels (4% under the first estimate). The ceilings stay. The measured figures come from the flow's
 synthesis at SS, the placement run P2 of the partition and the final databases of the release build (the run
-records give the reports; "Chaiya-TFP release 1.0 notes" gives the release build's own).
+records give the reports; "Chaiya-TFP release notes" give the release builds' own).
 
 .. list-table::
    :header-rows: 1

@@ -238,3 +238,16 @@ macros, taps and fill.
      - 0
      - 4,569
      - ``skew_margin_1.rst``
+   * - R1.1
+     - both
+     - b9d760b
+     - release build: ``make signoff SIGNOFF_FLAGS=--release`` from an empty build/; databases equal to P6's and C7's;
+       ``tfp_partition``, ``tfp_partition_shift`` and ``tfp_cluster`` SIGNOFF PASS; ``tfp_cluster_shift`` and
+       ``make checks`` running when this row was written
+     - +51.4
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 4,569
+     - ``release_1_1.rst``

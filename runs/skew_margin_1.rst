@@ -215,7 +215,8 @@ beside the top's placement; not ``--release``):
    figures: ... setup_slack_ns=0.014599 hold_slack_ns=0.001654 ... power_mw=17.232
 
 Setup at SS is 14.6 ps in sign-off (release 1.0: 12.4 ps), since the identification SRAM's enable, the worst path,
-now has a later capture clock; hold is release 1.0's 1.7 ps at the ``scan_in`` ports.
+now has a later capture clock (22.3 ps into the macros); the worst path is now ``mgmt_request_valid`` to a
+context register. Hold is release 1.0's 1.7 ps at the ``scan_in`` ports.
 
 4. The columns' clock pins at the top
 -------------------------------------

@@ -25,15 +25,15 @@ it, and fails its check instead (a 20 ps repair on a copy of C5: -57.2 ps; the r
 most of the top's hold cells sit on scan paths between clock leaves (904 of 1,377), since the chains are stitched
 before the tree. `signoff/pending` holds only the early run's two rows, each with its reason.
 
-**Release 1.1 is in preparation and not released.** It takes flat skew at SS down from 94.4 ps, with the
-partition's macro clock lead set on the routed partition and the top's column buffers driving the partitions
-alone. Commits 108829f and 9f93e69 change the flow's stages, so `make signoff` on this branch no longer rebuilds
-release 1.0's databases; release 1.0 stays commit 9f03f39 and builds as it is. The development builds are P6 (the
-partition, `tfp_partition` and `tfp_partition_shift` SIGNOFF PASS in full runs) and C7 (the top on P6's views:
-flat skew 62.9 ps at SS, flat timing passes in every mode; its full `tfp_cluster` run fails only `record`, since
-`runs/signoff.csv` still holds release 1.0's setup figure, so C7 is not signed off), recorded in
-`runs/skew_margin_1.rst`. The release 1.1 build (`make signoff SIGNOFF_FLAGS=--release` from a clean
-clone) has not been run, and the table below gives release 1.0's figures.
+**Release 1.1 is commit b9d760b; its release build is running and it is not yet signed off.** It takes flat skew
+at SS down from 94.4 ps, with the partition's macro clock lead set on the routed partition and the top's column
+buffers driving the partitions alone (development builds P6 and C7, `runs/skew_margin_1.rst`); the commit renews
+`runs/signoff.csv` from them. The release build, `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an
+empty `build/` (`runs/release_1_1.rst`), repeated P6's partition and C7's top byte for byte (dates in SPEF and GDS
+aside). So far: `tfp_partition` and `tfp_partition_shift` SIGNOFF PASS (29 passed each), `tfp_cluster` SIGNOFF PASS
+(31 passed; setup `func` +51.4 ps at SS, hold +5.0 ps at FF); `tfp_cluster_shift` and `make checks` had not ended
+when this was written. Release 1.0 stays commit 9f03f39 and builds as it is; the table below gives release 1.0's
+figures until release 1.1's build has ended.
 
 **RTL freeze.** The RTL is frozen from commit ea733b8. A later change to `rtl/` needs a reason from a report, a
 review or a failing test, named in its commit message. Coverage runs in CI. No RTL changed after the freeze: the

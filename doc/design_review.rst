@@ -523,7 +523,9 @@ record "Release 1.1: the clean build"), covers each row again.
        tree's head, the APB test clock, the late gates' delay cells), column 0 the most and column 2 none. Each
        column buffer now drives its two partitions alone, and a spine buffer beside it the rest. The match is
        judged on the routed top; the skew budget does not rely on it.
-     - C7 tree stage: pins within 3.3 ps at SS; the routed figure in the same record.
+     - C7 tree stage: pins within 3.3 ps at SS; routed, 6.2 ps at SS and 5.4 ps at FF in the same record.
+       Release 1.1 build: the same routed pins (``6_clock_structure.rpt``), flat skew 62.9 ps at SS in its
+       ``make checks``.
 
 Model findings
 --------------

@@ -443,9 +443,9 @@ the M9 straps under it.
 The static IR drop inside the block is held to 3% per rail at 1.25 times its peak functional load (every stream
 recovered and metered at line rate), 0.5% of it in the partitions and 2.5% at the top, and to the same figures on
 the testbench's shift workload. The drop from the supply to the bumps is the chip's own and is not part of this
-budget. For the chip's power budget the block draws 324.5 mW at TT on the sustained workload in ``func`` and
-146.1 mW on the shift workload (release runs of ``tfp_cluster`` and ``tfp_cluster_shift``; 324.5 mW and 146.2 mW on
-C5), of which the macros' estimated figures are 168 mW and 12.8 mW. At those loads the static drop in ``func`` is 1.217% of VDD and 1.210% of VSS in the top's grid, and
+budget. For the chip's power budget the block draws 324.6 mW at TT on the sustained workload in ``func`` and
+146.1 mW on the shift workload (release 1.1 runs of ``tfp_cluster`` and ``tfp_cluster_shift``; release 1.0: 324.5 mW
+and 146.1 mW), of which the macros' estimated figures are 168 mW and 12.8 mW. At those loads the static drop in ``func`` is 1.217% of VDD and 1.210% of VSS in the top's grid, and
 1.562% and 1.557% with the partition's own drop added; at 1.25 times the load that is 1.952% and 1.946%, against
 the block's 3%. The chip's drop from its supply to the bumps comes on top and is the chip's to budget. "Chaiya-TFP static IR drop" gives the figures by level and mode.
 

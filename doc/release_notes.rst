@@ -35,10 +35,28 @@ records only, unless the README names another release commit.
 Status of the release build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release build started from an empty ``build/`` and repeated P6's partition and C7's top byte for byte (dates in
-SPEF and GDS aside). When these notes were written, ``tfp_partition``, ``tfp_partition_shift`` and ``tfp_cluster``
-had given SIGNOFF PASS in their ``--release`` runs, and ``tfp_cluster_shift`` and ``make checks`` were still running;
-release 1.1 is not signed off until all five have passed (record "Release 1.1: the clean build").
+The build ran in one session from an empty ``build/``, without a cut: 5 hours 16 minutes from the start of
+``partition-final`` to the end of ``signoff-checks``. Its databases equal P6's partition and C7's top byte for byte
+(dates in SPEF and GDS aside), so its figures are theirs. Every release run gives SIGNOFF PASS, and ``make checks``
+passes; release 1.1 is signed off.
+
+.. code-block:: text
+
+   SIGNOFF PASS tfp_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tfp_partition_shift: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tfp_cluster: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS tfp_cluster_shift: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Main figures (release runs and ``make checks``; release 1.0's in brackets where they differ): flat skew 62.9 ps at
+SS (94.4) and 43.9 ps at FF (64.6); flat insertion 480.4 ps at SS (487.3) and 315.9 ps at FF (324.3); the
+partitions' clock pins within 6.2 ps at SS (17.2); the partition's macro lead at SS 29.0 ps (46.7); top setup
+``func`` +51.4 ps at SS (+90.0), hold +5.0 / +9.6 / +5.0 ps at FF in ``func`` / ``capture`` / ``shift`` (+5.1 /
++7.2 / +5.1); partition setup +14.6 ps (+12.4), hold +1.7 ps; flat ``func`` setup +23.4 ps at SS (+11.4), flat hold
++5.0 ps at FF (+3.4); hold cells 5.71% of the partition's cell area, 3.75% of the top's (3.09%), 5.45% over both
+levels (5.36%); SLVT 25.46% at the top (25.75%), 13.06% over both levels (13.08%); 170 chains of 204 to 212 flops;
+stagger gaps at least 525.6 ps at SS (516.1); the shift bands' least spare 71.1 ps (68.4); power 324.64 mW in
+``func`` and 146.12 mW in ``shift``; static drop over both levels at 1.25 times the load 1.952% of VDD and 1.946%
+of VSS in ``func``, against 3%.
 
 What the hand-off holds
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -53,25 +71,34 @@ How to rebuild it
 ~~~~~~~~~~~~~~~~~
 
 As for release 1.0 below, from a clean checkout of b9d760b: ``make signoff SIGNOFF_FLAGS=--release``, with the same
-stages and thread counts. The stage times are in the record "Release 1.1: the clean build", section 1.
+stages and thread counts. The release 1.1 build's stage times on 15 cores (record "Release 1.1: the clean build", section 1):
+``partition-final`` 2,151 s, ``partition-views`` 86 s, ``cluster-place`` 677 s, ``cluster-ir-early`` 416 s,
+``cluster-cts`` 858 s, ``cluster-grt`` 912 s, ``cluster-route`` 3,018 s, ``cluster-eco`` 1,386 s, ``cluster-final``
+613 s, ``views`` 1,039 s; the top's release runs 3,067 s and 2,687 s one after another, ``make checks`` 2,050 s; the
+partition's release runs 2,224 s and 2,217 s beside the top's stages. The machine's used memory peaked at 28.5 GB, in
+the top's shift release run.
 
 Known limits
 ~~~~~~~~~~~~
 
-* Flat core clock skew is no longer the block's least margin: 62.9 ps at SS in C7's flat timing (release 1.0: 94.4 ps), against 100 ps; the release build's own figure
-  comes from its ``make checks``.
+* Flat core clock skew is no longer the block's least margin: 62.9 ps at SS in the release build's flat timing (release 1.0:
+  94.4 ps), 37.1 ps under the 100 ps limit and under the 80 ps asked of release 1.1. Its worst pair still has an SRAM
+  clock pin at one end (a partition's identification SRAM, earliest at 417.5 ps), since the macros keep a lead for
+  their own hold.
 * The plan's rule that each macro keeps a hold lead of at least 9 ps at FF is not met as written: on each macro's
   worst hold path the lead is -8.3 to 3.7 ps (release 1.0: -1.6 to 9.0, 9.0 at one macro only). What it protects is
   kept: no macro input under the flow's 10 ps hold margin at FF (least 10.2 ps), no hold cell on a macro input
   (design review, Y1).
-* The repair stage after the detailed route (design review, X1) took 8 ``func`` hold cells (release 1.0: 7). Its weakness stays as in release
+* The repair stage after the detailed route (design review, X1) took 8 ``func`` hold cells on the release build (release 1.0: 7), after the route took 14.5 ps of
+  ``func`` hold beyond the global route's margin. Its weakness stays as in release
   1.0: it cannot yet place a hold cell on an input port's path where ``func`` setup does not pay for it, and fails
   its check instead.
 * Most of the top's hold cells sit on scan paths between clock leaves, since the chains are stitched before the tree
-  (design review, X3): 1,062 of the top's 1,677 hold cells by class (``scripts/hold_classes.tcl``), 2,196 of 3,712 scan paths across
-  leaves.
+  (design review, X3): 1,062 of the top's 1,677 hold cells end on a scan input
+  (``scripts/hold_classes.tcl``), and 2,196 of 3,712 top scan paths join flops on different clock leaves.
 * Sizes, ``signoff/pending`` and the SRAM macros' estimated figures are as for release 1.0 below; the placed cells
-  over both levels are 224,100 on the release build's final databases (8 x 24,335 + 29,420).
+  over both levels are 224,100 on the release build's final databases (8 x 24,335 + 29,420; release 1.0
+  223,793).
 
 What was not run
 ~~~~~~~~~~~~~~~~

@@ -967,8 +967,8 @@ records give the reports; "Chaiya-TFP release notes" give the release builds' ow
        synchronizers, without scan)
    * - placed cells over both levels
      - about 224,000 (233,000)
-     - 223,793 on the release build's final databases (eight partitions of 24,335 and the top's 29,113), without
-       fill, tap and decap cells, 4% under the first estimate
+     - 224,100 on the release 1.1 build's final databases (eight partitions of 24,335 and the top's 29,420), without
+       fill, tap and decap cells, 4% under the first estimate (release 1.0: 223,793, the top's 29,113)
    * - partition cell area
      - 3,200 um2
      - 3,212 um2 placed, without macros and taps

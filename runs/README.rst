@@ -242,8 +242,7 @@ macros, taps and fill.
      - both
      - b9d760b
      - release build: ``make signoff SIGNOFF_FLAGS=--release`` from an empty build/; databases equal to P6's and C7's;
-       ``tfp_partition``, ``tfp_partition_shift`` and ``tfp_cluster`` SIGNOFF PASS; ``tfp_cluster_shift`` and
-       ``make checks`` running when this row was written
+       four ``--release`` runs SIGNOFF PASS and ``make checks`` passes; flat skew 62.9 ps at SS
      - +51.4
      - 0
      - +5.0

@@ -94,16 +94,16 @@ that sample.
      - 25.3 GB
      -
    * - ``signoff-tfp_cluster_shift`` (8 jobs)
-     - running
-     - running
+     - 2,687 s (``drc`` 2,682 s of it)
+     - 28.5 GB
      -
    * - ``signoff-checks`` (``make -k checks``)
-     - running
-     - running
+     - 2,050 s
+     - 4.1 GB (sta 3.3 GB)
      -
 
 The partition's first two release runs passed with ``lock`` not applicable: the clone lay in a folder beside which
-there is no copy of the locked limits, so nothing was compared (``N/A lock there is no ../shared/lock``, 28 passed
+there is no copy of the locked limits, so nothing was compared (``lock`` not applicable, 28 passed
 each). Release 1.0's runs compared it. A link to the locked limits was laid beside the clone's folder (outside the
 repository, which neither holds nor names it), and both partition runs were started again by hand beside the top's
 route, with the same make targets and flags (``nice -n 5``); their logs replaced the first ones, which were kept outside
@@ -121,7 +121,7 @@ passed.
    SIGNOFF PASS tfp_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS tfp_partition_shift: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS tfp_cluster: 31 passed; not applicable: frozen, antenna, faults
-   tfp_cluster_shift: running (not yet ended when this record was written)
+   SIGNOFF PASS tfp_cluster_shift: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ``tfp_cluster`` (3,067 s on 8 jobs, ``drc`` 3,061 s of it): setup ``func`` +51.4 ps at SS
 (``u_partition_0/result_valid`` to ``u_reorder/entry_result[108]``), hold ``func`` +5.0 ps at FF (a scan path,
@@ -136,8 +136,36 @@ the deck on 463 of the die's 2,312 windows, as in release 1.0.
 ``stage12_recovery[35]/SI``), power 39.873 mW and 17.232 mW, static drop 0.345% / 0.347% in ``func`` and 0.116% /
 0.117% in ``shift`` against the partition's 0.4%.
 
-``tfp_cluster_shift`` and ``make checks`` (stage ``signoff-checks``) had not ended when this record was written;
-the figures that come from them below are marked so.
+``tfp_cluster_shift`` (2,687 s on 8 jobs): power 146.12 mW, static drop 0.526% of VDD and 0.524% of VSS; its
+timing items are the same as ``tfp_cluster``'s.
+
+``make checks`` (stage ``signoff-checks``, 2,050 s, exit 0): every item passes, among them (from the build's
+``make signoff`` log):
+
+.. code-block:: text
+
+   PASS hold_buffers_partition: 2048 hold buffers, 209.0 of 3659.2 um2 of cells, 5.71%, limit under 8%
+   PASS slvt_partition: 2722 of 24335 cells SLVT, 11.19%, limit 32%
+   PASS hold_buffers_top: 1677 hold buffers, 171.1 of 4569.4 um2 of cells, 3.75%, limit under 8%, 48 delay line stages not counted
+   PASS slvt_top: 7491 of 29420 cells SLVT, 25.46%, limit 32%
+   PASS hold_buffers_cluster: 18061 hold buffers, 1843.3 of 33843.3 um2 of cells, 5.45%, limit under 8%, 48 delay line stages not counted
+   PASS slvt_cluster: 29267 of 224100 cells SLVT, 13.06%, limit 32%
+   PASS chains: 170 chains of 204 to 212 flops, 3.92% apart, limits 600 and 5%
+   PASS shift_pattern: 112370 bits out of scan_out after the marker, 0 differ from scan_in
+   PASS setup_func_slow: WNS 23.4 ps, TNS 0.0 ps
+   PASS insertion_slow: 480.4 ps at u_stream_hash/g_entry[9].u_key_high/q[0]$_SDFF_PN0_/CLK, limit 595 ps, over 35041 sinks (31400 inside partitions, 95 on other clocks left out)
+   PASS skew_slow: 62.9 ps, from 417.5 ps at u_partition_3/u_identification.u_macro/clk, limit 100 ps
+   PASS hold_func_fast: WNS 5.0 ps, TNS 0.0 ps
+   PASS insertion_fast: 315.9 ps at u_ingress/u_frame/q[8]$_DFF_P_/CLK, limit 595 ps, over 35041 sinks (31400 inside partitions, 95 on other clocks left out)
+   PASS skew_fast: 43.9 ps, from 272.0 ps at u_partition_3/g_state_word[0].g_half[1].u_state.u_macro/wclk, limit 100 ps
+   PASS hold_shift_fast: WNS 7.1 ps, TNS 0.0 ps
+   PASS hold_capture_fast: WNS 7.3 ps, TNS 0.0 ps
+   STAGGER PASS  (gaps 955.0, 565.3, 964.4, 525.6 ps at SS; 567.4, 1150.1, 579.9, 1130.8 ps at FF)
+   ir_table: PASS
+
+The four-state reset simulation and the scan simulations of both levels (19 and 170 chains) pass as in release
+1.0. ``hold_buffers_top`` leaves the clock controller's 48 delay-line stages out and reads 3.75%; the flow's own
+report counts them and reads 3.85% (section 6).
 
 3. The release build against P6 and C7
 --------------------------------------
@@ -214,19 +242,19 @@ Every target of the README, with release 1.0's figure from its release build (``
    * - flat setup at SS, ``func``
      - positive
      - +11.4 ps, inside a partition
-     - from ``make checks``, not yet ended when this record was written
+     - +23.4 ps, inside a partition (``checks``, ``flat-timing``)
    * - flat hold at FF
      - clean, every mode
      - ``func`` +3.4 ps, ``capture`` +5.7 ps, ``shift`` +5.4 ps
-     - from ``make checks``, not yet ended when this record was written
+     - ``func`` +5.0 ps (inside the top; +5.1 inside a partition), ``capture`` +7.3 ps, ``shift`` +7.1 ps (``checks``, ``flat-timing``)
    * - core clock insertion
      - at most 595 ps
      - 487.3 ps at SS, 324.3 ps at FF
-     - from ``make checks``, not yet ended when this record was written
+     - 480.4 ps at SS, 315.9 ps at FF (``checks``, ``flat-timing``)
    * - core clock skew
      - within 100 ps; at most 80 ps at SS for release 1.1
      - 94.4 ps at SS, 64.6 ps at FF
-     - from ``make checks``, not yet ended when this record was written
+     - 62.9 ps at SS, 43.9 ps at FF (``checks``, ``flat-timing``)
    * - partitions' clock pins
      - about 6 ps apart, routed (not budgeted)
      - 265.6 to 282.8 ps at SS (17.2 ps), 14.4 ps at FF
@@ -246,19 +274,19 @@ Every target of the README, with release 1.0's figure from its release build (``
    * - hold buffers
      - under 8% of cell area; partition under 6.5% for release 1.1
      - partition 5.71%, top 3.09%, both levels 5.36%
-     - partition 5.71% (``6_hold.rpt``), top 3.85% (``6_hold.rpt``); both levels from ``make checks``, not yet ended when this record was written
+     - partition 5.71%, top 3.75%, both levels 5.45% (``checks``: ``hold_buffers_partition``, ``_top``, ``_cluster``; release 1.0's figures are the same items)
    * - SLVT cells
      - at most 32%
      - top 25.75%, both levels 13.08%
-     - from ``make checks``, not yet ended when this record was written
+     - partition 11.19%, top 25.46%, both levels 13.06% (``checks``)
    * - scan chains
      - at most 600 flops, within 5%
      - 170 chains of 204 to 212 flops, 3.92% apart
-     - from ``make checks``, not yet ended when this record was written
+     - 170 chains of 204 to 212 flops, 3.92% apart; 112,370 bits shifted, 0 wrong (``checks``)
    * - stagger gaps
      - at least 0.5 ns, every corner
      - 516.1 ps at SS, 571.7 ps at FF at least
-     - from ``make checks``, not yet ended when this record was written
+     - 525.6 ps at SS, 567.4 ps at FF at least (``checks``, ``stagger-routed``)
    * - shift bands' least spare
      - at least 50 ps
      - 68.4 ps (group 0 at SS)
@@ -270,15 +298,15 @@ Every target of the README, with release 1.0's figure from its release build (``
    * - power
      - (reported)
      - ``func`` 324.49 mW, ``shift`` 146.08 mW; partition 39.875 / 17.233 mW
-     - ``func`` 324.64 mW (release run ``tfp_cluster``); partition 39.873 / 17.232 mW (release runs); ``shift`` not yet ended when this record was written
+     - ``func`` 324.64 mW, ``shift`` 146.12 mW; partition 39.873 / 17.232 mW (release runs)
    * - static IR, ``func``
      - partition 0.4%, top 2.0%, 3% over both at 1.25 times
      - partition 0.345% / 0.347%, top 1.217% / 1.210%, both 1.952% / 1.946%
-     - partition 0.345% / 0.347%, top 1.217% / 1.210% (release runs); over both levels from ``make checks``, not yet ended when this record was written
+     - partition 0.345% / 0.347%, top 1.217% / 1.210%, both 1.952% / 1.946% (release runs; ``checks``, ``ir_table``)
    * - static IR, ``shift``
      - the same limits
      - partition 0.116% / 0.117%, top 0.526% / 0.524%, both 0.642% / 0.641%
-     - from ``make checks``, not yet ended when this record was written
+     - partition 0.116% / 0.117%, top 0.526% / 0.524%, both 0.642% / 0.641% (release runs; ``checks``, ``ir_table``)
    * - synthesized cells
      - about 22,600 and 25,000
      - partition 22,621, top 24,907
@@ -298,7 +326,7 @@ Every target of the README, with release 1.0's figure from its release build (``
    * - ``make checks``
      - passes
      - passes (1,828 s)
-     - not yet ended when this record was written
+     - passes (2,050 s)
 
 5. The partition's clock (covers Y1 to Y3)
 ------------------------------------------
@@ -437,7 +465,11 @@ byte.
 8. Where the build was cut
 --------------------------
 
-Nowhere up to the top's first release run; the build was still running when this record was written.
+Nowhere: the build ran to its end in one session, from 00:54 to 06:09:52 (5 hours 16 minutes, ``make signoff``
+exit 0), so no stage was resumed with ``SIGNOFF_FROM``. Only the partition's two release runs, which run beside the
+stages, were run twice (section 1). ``make ir-doc`` then wrote ``doc/ir_table.rst`` and the IR maps from the
+release runs (``CHECKS_SIGNOFF`` the release build's sign-off folder); against release 1.0 only the top's power in
+the table changes (324.5 to 324.6 mW).
 
 9. Still open
 -------------

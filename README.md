@@ -9,31 +9,41 @@ built in ASAP7 at 900 MHz as a top level, `tfp_cluster`, holding eight identical
 
 ![routed cluster top](doc/images/cluster_routed.png)
 
-**Release 1.0 is commit 9f03f39.** **Its clean build gives SIGNOFF PASS in the `--release` runs of all four configurations and `make checks` passes: release 1.0 is signed off.** Its RTL, constraints and flow are C6's (`runs/closure_c6.rst`); the
-commit only split `make signoff`'s sign-off runs into stages of their own. Later commits change documents, run
-records and the project's probe scripts (`make cluster-pre-repair-hold`, `scripts/hold_classes.tcl`), not the
-stages of `make signoff`. The release build, `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an
+**Release 1.1 is commit b9d760b.** **Its clean build gives SIGNOFF PASS in the `--release` runs of all four
+configurations and `make checks` passes: release 1.1 is signed off.** It takes flat core clock skew at SS from
+94.4 ps to 62.9 ps, with the partition's macro clock lead set on the routed partition (29.0 ps at SS, was 46.7) and
+the top's column buffers driving the partitions' clock pins alone (within 6.2 ps at SS, was 17.2). Its RTL and
+constraints are release 1.0's, its flow P6's and C7's (`runs/skew_margin_1.rst`); the commit renews
+`runs/signoff.csv` from them. The release build, `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an
+empty `build/` (`runs/release_1_1.rst`), repeated P6's partition and C7's top byte for byte (dates in SPEF and GDS
+aside). Its `--release` runs: `tfp_partition` and `tfp_partition_shift` SIGNOFF PASS (29 passed each),
+`tfp_cluster` SIGNOFF PASS (31 passed), `tfp_cluster_shift` SIGNOFF PASS (30 passed), and `make checks` passes
+(stage `signoff-checks`, 2,050 s). The build ran in one session, 5 h 16 min from an empty folder; the partition's
+two release runs, which run beside the stages, ran a second time once the lock comparison could see the locked
+limits (the record, section 1). The views of both levels (16 each) pass `scripts/check_views.sh`. The table below
+gives release 1.1's figures; `doc/release_notes.rst` lists both releases.
+
+Known limits of release 1.1, each with its reason in the release notes: the plan's rule of a hold lead of at least
+9 ps at every macro is not met as written (-8.3 to 3.7 ps on each macro's worst hold path), while the hold it
+protects is (least macro input hold 10.2 ps at FF, no hold cell on a macro input); the repair stage after the route
+took 8 `func` hold cells and keeps X1's weakness; most of the top's hold cells sit on scan paths between clock
+leaves (X3). `signoff/pending` holds only the early run's two rows, each with its reason.
+
+**Release 1.0 is commit 9f03f39, and stays buildable as it is.** **Its clean build gives SIGNOFF PASS in the `--release` runs of all four configurations and `make checks` passes: release 1.0 is signed off.** Its RTL, constraints and flow are C6's (`runs/closure_c6.rst`); the
+commit only split `make signoff`'s sign-off runs into stages of their own. The commits after it up to f820a4a changed
+documents, run records and the project's probe scripts (`make cluster-pre-repair-hold`, `scripts/hold_classes.tcl`),
+not the stages of `make signoff`; release 1.1's flow changes begin at 108829f. The release build, `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an
 empty `build/` (`runs/release_1_0.rst`), repeated C5's placement and C6's route, repair and final databases byte
 for byte, so its figures are C6's. Its `--release` runs: `tfp_partition` and `tfp_partition_shift` SIGNOFF PASS
 (29 passed each), `tfp_cluster` SIGNOFF PASS (31 passed), `tfp_cluster_shift` SIGNOFF PASS (30 passed), and `make checks` passes (stage `signoff-checks`, 1,828 s). The build ran in one session, 5 hours 26 minutes from an empty folder (no cut, no resume). The views of both levels (16 each) pass
 `scripts/check_views.sh`. The hand-off is listed in `doc/release_notes.rst`.
 
-Known limits, each with its reason in the release notes: flat skew is 94.4 ps at SS against the 100 ps limit, set
+Known limits of release 1.0, each with its reason in the release notes: flat skew is 94.4 ps at SS against the 100 ps limit, set
 by the partition's own spread from its macros to its registers (74 ps), which the top cannot change; the repair
 stage after the route cannot yet place a hold cell on an input port's path where functional setup does not pay for
 it, and fails its check instead (a 20 ps repair on a copy of C5: -57.2 ps; the release build did not need one);
 most of the top's hold cells sit on scan paths between clock leaves (904 of 1,377), since the chains are stitched
 before the tree. `signoff/pending` holds only the early run's two rows, each with its reason.
-
-**Release 1.1 is commit b9d760b; its release build is running and it is not yet signed off.** It takes flat skew
-at SS down from 94.4 ps, with the partition's macro clock lead set on the routed partition and the top's column
-buffers driving the partitions alone (development builds P6 and C7, `runs/skew_margin_1.rst`); the commit renews
-`runs/signoff.csv` from them. The release build, `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an
-empty `build/` (`runs/release_1_1.rst`), repeated P6's partition and C7's top byte for byte (dates in SPEF and GDS
-aside). So far: `tfp_partition` and `tfp_partition_shift` SIGNOFF PASS (29 passed each), `tfp_cluster` SIGNOFF PASS
-(31 passed; setup `func` +51.4 ps at SS, hold +5.0 ps at FF); `tfp_cluster_shift` and `make checks` had not ended
-when this was written. Release 1.0 stays commit 9f03f39 and builds as it is; the table below gives release 1.0's
-figures until release 1.1's build has ended.
 
 **RTL freeze.** The RTL is frozen from commit ea733b8. A later change to `rtl/` needs a reason from a report, a
 review or a failing test, named in its commit message. Coverage runs in CI. No RTL changed after the freeze: the
@@ -42,35 +52,37 @@ delay line's SLVT stages and the SLVT root cells are swapped and added by the fl
 ## Targets and measured results
 
 Figures are from the runs named in the last column; the records in `runs/` give the commit and the report lines.
-P5 is the partition's clean rebuild, C5 the top rebuilt from placement at commit 853a70f (`runs/closure_c5.rst`), C6 the top rebuilt from the tree stage at commits f268e7f to 84a1bba (`runs/closure_c6.rst`),
-C1 the top's first synthesis, K1 the project's own checks, R1.0 the release build at commit 9f03f39
-(`runs/release_1_0.rst`), whose databases equal P5's and C6's and whose `--release` runs and `make checks` give the
-figures again.
+R1.1 is the release 1.1 build at commit b9d760b (`runs/release_1_1.rst`), whose databases equal P6's (the partition
+with its macro lead set in the last stage) and C7's (the top on P6's views, with column and spine buffers)
+(`runs/skew_margin_1.rst`); R1.0 is the release 1.0 build at commit 9f03f39 (`runs/release_1_0.rst`), whose
+databases equal P5's and C6's. Release 1.0's figure is given in brackets where release 1.1's differs; the record of
+release 1.1 sets every target beside release 1.0's.
 
 | Target (requirement) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| throughput | one descriptor a cycle, 893 Mpps | `accepted_per_cycle` 1.000, 900 Mpps at 1.111 ns | bench run `workload` |
-| latency without contention | at most 16 cycles | 13 cycles | bench run `latency` |
-| partition setup at SS | 1.111 ns, every mode | WNS +12.4 ps, TNS 0; every mode and corner passes (signoff) | P5, R1.0 |
-| partition hold at FF | clean in every mode | +1.7 ps, at a `scan_in` port; every mode passes (signoff) | P5, R1.0 |
-| top setup | 1.111 ns, every mode | `func` +90.0 ps at SS, `shift` +294.6 ps (outputs against the tester's strobe band) and `capture` +1.518 ns at SS (signoff); flat `func` +11.4 ps at SS, inside a partition | C6, R1.0 |
-| top hold | clean in every mode | `func` +5.1 ps, `capture` +7.2 ps and `shift` +5.1 ps at FF (signoff; `func` and `shift` on one scan path); flat: `func` +3.4 ps inside a partition, `capture` +5.7, `shift` +5.4 ps at FF | C6, R1.0 |
-| core clock insertion | at most 595 ps | 487.3 ps at SS, 324.3 ps at FF (flat, both levels' routed netlists) | C6, R1.0 |
-| core clock skew | within 100 ps | 94.4 ps at SS, 64.6 ps at FF (flat), between two partitions' sinks, set by the partition's own spread (74 ps) and the columns' pins (17.2 ps); the 75 ps aimed at is not reached | C6, R1.0 |
-| hold buffers | under 8% of cell area | partition 5.71%; top 3.09% (C5: 8.23%), 5.36% over both levels | P5, C6, R1.0 |
-| SLVT cells | at most 32% | partition 11.2%; top 25.8%, 13.1% over both levels | P5, C6, R1.0 |
-| scan chains | at most 600 flops, within 5% | 170 chains of 204 to 212 flops, 3.92% apart; the scan simulation shifts 112,370 bits through all of them with none wrong, at the tester's nominal times | C6, R1.0 |
-| stagger groups | each at most 30% of scan flops | 26.6%, 24.7%, 22.3%, 26.4% | C6, R1.0 |
-| stagger gaps | at least 0.5 ns, every corner | 516.1 ps at SS and 571.7 ps at FF at least (routed top, its SPEF) | C6, R1.0 |
-| partition floorplan | 3:2 at 54% | 154.332 x 102.870 um, 15,876 um2, 53.2% routed | P5, R1.0 |
-| top floorplan | 2:1, channels at most 12 um | 673.328 x 336.664 um, 226,685 um2, 11.988 um channels | C6, R1.0 |
-| pin edges | descriptors west, verdicts east, APB and scan south | as required, every pin inside the die | C6, R1.0 |
-| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power | as required; top: 0 router markers after the route and after the repair stage, signoff `routing`, `lvs` and `drc` pass | P5, C6, R1.0 |
-| static IR, func | partition 0.4%, top 2.0%; 3% over both at 1.25 times the load | partition 0.345% VDD, 0.347% VSS at 39.9 mW; top 1.217% VDD, 1.210% VSS at 324.5 mW (C6, the same as C5); both levels at 1.25 times: 1.952% and 1.946% (`doc/ir_drop.rst`) | P5, C6, R1.0 |
-| static IR, shift | same limits; 3% over both | partition 0.116% VDD, 0.117% VSS at 17.2 mW; top 0.526% and 0.524% at 146.1 mW; both levels 0.642% and 0.641% | P5, C6, R1.0 |
-| partition size | planned about 22,600 cells (first estimate 27,000) | 22,621 synthesized with `CONTEXTS` = 12, the top of its range, 16% under the first estimate | P5, R1.0 |
-| top size | planned about 25,000 cells (first estimate 17,000) | 24,907 synthesized, 47% over the first estimate, 20,128 of them in the reorder buffer and the overflow table; 22,095 logic cells, buffers and ties aside | C4 to C6, R1.0 (same netlist) |
-| placed cells over both levels | about 224,000 (first estimate 233,000) | 223,793 on the final databases, fill, tap and decap cells aside (8 x 24,335 + 29,113) | R1.0 |
+| throughput | one descriptor a cycle, 893 Mpps | `accepted_per_cycle` 1.000, 900 Mpps at 1.111 ns | bench run `workload`, R1.1 |
+| latency without contention | at most 16 cycles | 13 cycles | bench run `latency`, R1.1 |
+| partition setup at SS | 1.111 ns, every mode | WNS +14.6 ps (+12.4), TNS 0; every mode and corner passes (signoff) | P6, R1.1 |
+| partition hold at FF | clean in every mode | +1.7 ps, at a `scan_in` port; every mode passes (signoff) | P6, R1.1 |
+| top setup | 1.111 ns, every mode | `func` +51.4 ps at SS (+90.0), `shift` +281.9 ps (outputs against the tester's strobe band) and `capture` +1.497 ns at SS (signoff); flat `func` +23.4 ps at SS, inside a partition (+11.4) | C7, R1.1 |
+| top hold | clean in every mode | `func` +5.0 ps, `capture` +9.6 ps and `shift` +5.0 ps at FF (signoff; `func` and `shift` on one scan path); flat: `func` +5.0 ps (inside the top; +5.1 inside a partition), `capture` +7.3, `shift` +7.1 ps at FF | C7, R1.1 |
+| core clock insertion | at most 595 ps | 480.4 ps at SS (487.3), 315.9 ps at FF (324.3) (flat, both levels' routed netlists) | C7, R1.1 |
+| core clock skew | within 100 ps; release 1.1 at most 80 ps at SS | 62.9 ps at SS (94.4), 43.9 ps at FF (64.6) (flat); the partitions' clock pins within 6.2 ps at SS (17.2) | C7, R1.1 |
+| partition macro clock lead | about 30 ps at SS; no macro input under the 10 ps hold margin | 29.0 ps at SS between late means (46.7), least macro input hold 10.2 ps at FF, no hold cell on a macro input; the plan's 9 ps lead at every macro is not met as written (-8.3 to 3.7 ps on each macro's worst hold path) | P6, R1.1 |
+| hold buffers | under 8% of cell area; partition under 6.5% | partition 5.71%; top 3.85% (3.09%), 5.45% (5.36%); `hold_buffers_top` leaves the 48 delay-line stages out (the flow's own report, counting them: 3.85%) over both levels | P6, C7, R1.1 |
+| SLVT cells | at most 32% | partition 11.2%; top 25.5% (25.8%), 13.1% over both levels | P6, C7, R1.1 |
+| scan chains | at most 600 flops, within 5% | 170 chains of 204 to 212 flops, 3.92% apart; the scan simulation shifts 112,370 bits through all of them with none wrong, at the tester's nominal times | R1.1 |
+| stagger groups | each at most 30% of scan flops | 26.6%, 24.7%, 22.3%, 26.4% | R1.1 |
+| stagger gaps | at least 0.5 ns, every corner | 525.6 ps at SS (516.1) and 567.4 ps at FF (571.7) at least (routed top, its SPEF); the shift bands' least spare 71.1 ps (68.4) | R1.1 |
+| partition floorplan | 3:2 at 54% | 154.332 x 102.870 um, 15,876 um2, 53.2% routed | P6, R1.1 |
+| top floorplan | 2:1, channels at most 12 um | 673.328 x 336.664 um, 226,685 um2, 11.988 um channels | C7, R1.1 |
+| pin edges | descriptors west, verdicts east, APB and scan south | as required, every pin inside the die | C7, R1.1 |
+| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power | as required; top: 0 router markers after the route and after the repair stage, signoff `routing`, `lvs` and `drc` pass | P6, C7, R1.1 |
+| static IR, func | partition 0.4%, top 2.0%; 3% over both at 1.25 times the load | partition 0.345% VDD, 0.347% VSS at 39.9 mW; top 1.217% VDD, 1.210% VSS at 324.6 mW; both levels at 1.25 times: 1.952% and 1.946% (`doc/ir_drop.rst`) | P6, C7, R1.1 |
+| static IR, shift | same limits; 3% over both | partition 0.116% VDD, 0.117% VSS at 17.2 mW; top 0.526% and 0.524% at 146.1 mW; both levels 0.642% and 0.641% | P6, C7, R1.1 |
+| partition size | planned about 22,600 cells (first estimate 27,000) | 22,621 synthesized with `CONTEXTS` = 12, the top of its range, 16% under the first estimate | R1.1 |
+| top size | planned about 25,000 cells (first estimate 17,000) | 24,907 synthesized, 47% over the first estimate, 20,128 of them in the reorder buffer and the overflow table; 22,095 logic cells, buffers and ties aside | R1.1 (the netlist of C4 to C7) |
+| placed cells over both levels | about 224,000 (first estimate 233,000) | 224,100 on the final databases, fill, tap and decap cells aside (8 x 24,335 + 29,420; release 1.0 223,793) | R1.1 |
 | SRAMs | 64 | 64 (eight a partition) | RTL |
 
 Bench, coverage and mutants pass at both levels (`make ci-function`): the ten bench runs pass on the RTL, coverage is
@@ -120,7 +132,7 @@ for the Murphi models. The ASAP7 platform of OpenROAD-flow-scripts is used as in
 
 `build/` holds every result; a clean checkout rebuilds everything from committed files.
 
-`make signoff` takes more than one eight-hour session on this machine's 15 cores. In the release build (`runs/release_1_0.rst`) the whole of `make signoff` took 5 h 26 min: partition to GDS 37 min, top stages 2 h 21 min, views 15 min, the top's two release runs 51 and 50 min, `make checks` 30 min. In S1 the partition took 49 min
+`make signoff` takes most of an eight-hour session on this machine's 15 cores. In the release 1.1 build (`runs/release_1_1.rst`) the whole of `make signoff` took 5 h 16 min in one session (partition to GDS 36 min, top stages 2 h 11 min, views 17 min, the top's two release runs 51 and 45 min, `make checks` 34 min). In the release 1.0 build (`runs/release_1_0.rst`) it took 5 h 26 min: partition to GDS 37 min, top stages 2 h 21 min, views 15 min, the top's two release runs 51 and 50 min, `make checks` 30 min. In S1 the partition took 49 min
 to GDS and 2 min for its views. The top's stages in C5 took: placement 13 min (with synthesis rerun), clock tree
 16 min, global route 17 min, detailed route 79 min, the repair stage 10 min (it found nothing to repair) and the
 last stage 14 min. In C6, from the tree stage: clock tree 12 min, global route with the repairs and judgement of

@@ -169,3 +169,16 @@ cluster-stagger:
 	    $(CLUSTER_OPENROAD) $(CLUSTER_ROOT)/scripts/stagger_gaps.tcl > $(CLUSTER_REPORTS)/stagger_$$corner.log; \
 	  status=$$?; tail -12 $(CLUSTER_REPORTS)/stagger_$$corner.log; test $$status -eq 0 || exit 1; \
 	done
+
+# Not a stage of the flow: the scan chains against the clock leaves of a top database
+# (scripts/scan_leaves.tcl), by default the tree-stage database from before the restitch, with the fast-corner
+# hold slack of its Q to SI paths in the functional mode, which repairs the scan paths to the shift mode's
+# margin at global route (GRT_HOLD_MARGIN_PS_shift, 7 ps, in flow/cluster/config.mk). Report in
+# CLUSTER_LEAVES_REPORT.
+.PHONY: cluster-scan-leaves
+CLUSTER_LEAVES_ODB ?= $(CLUSTER_RESULTS)/4_0_tree.odb
+CLUSTER_LEAVES_REPORT ?= $(CLUSTER_REPORTS)/scan_leaves.rpt
+cluster-scan-leaves:
+	$(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CURDIR)/scripts/scan_leaves.tcl RUN_LOG_NAME_STEM=9_scan_leaves \
+	  LEAVES_ODB=$(CLUSTER_LEAVES_ODB) LEAVES_REPORT=$(CLUSTER_LEAVES_REPORT) \
+	  $(if $(CLUSTER_LEAVES_SDC),LEAVES_SDC=$(CLUSTER_LEAVES_SDC) LEAVES_MARGIN_PS=7))

@@ -76,3 +76,16 @@ partition-views: $(PARTITION_BUILD)/results/6_final.odb
 	$(call orfs,$(PARTITION_LEVEL),$(PARTITION_CONFIG),run RUN_SCRIPT=flow/partition/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow)
 	$(call orfs,$(PARTITION_LEVEL),$(PARTITION_CONFIG),run RUN_SCRIPT=flow/partition/views.tcl RUN_LOG_NAME_STEM=7_views_typ CORNERS=typ)
 	$(call orfs,$(PARTITION_LEVEL),$(PARTITION_CONFIG),run RUN_SCRIPT=flow/partition/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast)
+
+# Not a stage of the flow: the scan chains against the clock leaves of a database (scripts/scan_leaves.tcl),
+# by default the tree-stage database from before the restitch, with the fast-corner hold slack of its Q to
+# SI paths in the functional mode, whose hold the tree stage repairs first. Report in LEAVES_REPORT.
+.PHONY: partition-scan-leaves
+LEAVES_ODB ?= $(PARTITION_BUILD)/results/4_0_tree.odb
+LEAVES_REPORT ?= $(PARTITION_BUILD)/reports/scan_leaves.rpt
+# the tree stage's hold margin (HOLD_SLACK_MARGIN in flow/partition/config.mk)
+LEAVES_MARGIN_PS ?= 10
+partition-scan-leaves:
+	$(call orfs,$(PARTITION_LEVEL),$(PARTITION_CONFIG),run RUN_SCRIPT=scripts/scan_leaves.tcl RUN_LOG_NAME_STEM=9_scan_leaves \
+	  LEAVES_ODB=$(LEAVES_ODB) LEAVES_REPORT=$(LEAVES_REPORT) $(if $(LEAVES_SDC),LEAVES_SDC=$(LEAVES_SDC) LEAVES_MARGIN_PS=$(LEAVES_MARGIN_PS)))
+

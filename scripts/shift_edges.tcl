@@ -6,7 +6,8 @@
 # It prints one line a group: the mean over the top's registers of the group, as the sign-off's port
 # budget counts it (the SDC helper's mean_clock_arrival), and the earliest and latest arrival at the
 # partitions' clock pins of the group's column. A group with no register on the top prints "none" for
-# the mean. Then one line a group with the worst setup and hold slack of its input and output ports. It fails when a file is missing or a group's edge reaches neither registers nor partitions.
+# the mean. Then one line a group with the worst setup and hold slack of its input and output ports, and
+# with EDGES_PORT_LINES=1 one line a scan port. It fails when a file is missing or a group's edge reaches neither registers nor partitions.
 foreach name {EDGES_CORNER EDGES_ODB EDGES_SPEF CLUSTER_VIEWS CLUSTER_PLATFORM} {
     if {![info exists ::env($name)]} {
         puts "FAIL shift edges: $name is not set"
@@ -108,5 +109,14 @@ for {set group 0} {$group < 4} {incr group} {
         }
     }
     puts [format "PORTS %s group %d inputs setup %s hold %s outputs setup %s hold %s ps" $corner $group {*}[lmap {a b c} $figures {set c}]]
+}
+# With EDGES_PORT_LINES=1, each scan port's worst setup and hold slack, one line a port, to compare builds.
+if {[info exists ::env(EDGES_PORT_LINES)] && $::env(EDGES_PORT_LINES)} {
+    foreach port [lsort -dictionary [get_full_name [get_ports {scan_in[*] scan_out[*]}]]] {
+        set option [expr {[string match scan_in* $port] ? "-from" : "-to"}]
+        puts [format "PORT %s %s setup %s hold %s ps" $corner $port \
+            [worst_of [find_timing_paths $option [get_ports $port] -path_delay max -group_path_count 1]] \
+            [worst_of [find_timing_paths $option [get_ports $port] -path_delay min -group_path_count 1]]]
+    }
 }
 exit [expr {$failed > 0}]

@@ -220,6 +220,46 @@ utl::info FLW 946 [format "APB domain in the test modes: %d delay cells, registe
     $cells $arrival $target]
 report_clock_structure $::env(REPORTS_DIR)/4_clock_structure_before_repair.rpt
 
+# The tree-stage database with its arrivals final, before the chains change. The chains are then stitched
+# again by clock leaf within each stagger group, before the design repair, from the fast-corner arrivals
+# of this database: bands of 14 um, and a swap of neighbouring leaves for the later one first where it
+# lengthens the path by at most 5 um. Group 1 takes its APB domain first.
+orfs_write_db $::env(RESULTS_DIR)/4_0_tree.odb
+source $::env(CLUSTER_ROOT)/flow/common/scan.tcl
+source $::env(CLUSTER_ROOT)/flow/common/restitch.tcl
+set group_of [stagger_groups]
+set apb_flops [apb_domain_flops]
+set scan_flops {}
+set sets {}
+for {set group 0} {$group < 4} {incr group} {
+    set names {}
+    dict for {name flop_group} $group_of {
+        if {$flop_group == $group && [restitch_flop_p [$block findInst $name]]} {
+            lappend names $name
+        }
+    }
+    lappend scan_flops {*}$names
+    lappend sets [list "group $group" $names [expr {$group == 1 ? $apb_flops : {}}]]
+}
+restitch $sets $scan_flops 14.0 5.0 $::env(REPORTS_DIR)/4_restitch.rpt
+
+# exactly one chain passes from the APB domain into the core, and none ends on a synchronizer's first stage
+set mixed 0
+foreach chain [restitch_trace_all scan_in* scan_out* $scan_flops] {
+    set names [lmap inst [dict get $chain flops] {$inst getName}]
+    set apb [llength [lmap name $names {expr {$name in $apb_flops ? 1 : [continue]}}]]
+    if {$apb > 0 && $apb < [llength $names]} {
+        incr mixed
+    }
+    if {[string match *stage1* [lindex $names end]]} {
+        utl::error FLW 1111 "chain [[dict get $chain in] getName] ends on [lindex $names end], a synchronizer's first stage"
+    }
+}
+if {$mixed != 1} {
+    utl::error FLW 1111 "$mixed chains pass between the APB domain and the core, against exactly one"
+}
+utl::info FLW 1112 "restitch: one chain passes from the APB domain into the core"
+
 # The functional case analysis holds the scan enable constant, so repair_design has left its net, which
 # reaches every scan flop, without buffers. It is repaired with the case analysis lifted.
 unset_case_analysis [get_ports {test_mode scan_enable}]

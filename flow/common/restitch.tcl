@@ -264,6 +264,8 @@ proc restitch_arrivals { flops } {
       utl::error FLW 1106 "[$inst getName]/CLK has no clock arrival"
     }
     dict set arrivals [$inst getName] [expr { [$path arrival] * 1e12 }]
+    regexp {^\S+ \S+ \S+ (\S+) [v^] \(clock prop} [$path tag] -> clock
+    dict set ::restitch_clock [$inst getName] $clock
   }
   return $arrivals
 }
@@ -462,6 +464,15 @@ proc restitch_joins { flops arrivals } {
     set launch [lindex $flops [expr { $i - 1 }]]
     set capture [lindex $flops $i]
     if { [restitch_leaf $launch] ne [restitch_leaf $capture] } {
+      set from_clock [dict get $::restitch_clock [$launch getName]]
+      set to_clock [dict get $::restitch_clock [$capture getName]]
+      if { $from_clock ne $to_clock } {
+        # two clocks in the mode that the stage reads (the APB domain into the core): no lag between them
+        if { $::restitch_recording } {
+          lappend ::restitch_clock_joins [list [$launch getName] [$capture getName] "$from_clock to $to_clock"]
+        }
+        continue
+      }
       lappend joins [list [$launch getName] [$capture getName] \
         [expr { [dict get $arrivals [$capture getName]] - [dict get $arrivals [$launch getName]] }]]
     }
@@ -542,6 +553,9 @@ proc restitch_remove_dangling { names } {
 # top's group 1 takes its APB domain first). Writes the report and returns {joins_before joins_after}.
 proc restitch { sets expected band_um swap_um report } {
   set ::restitch_crossed {}
+  set ::restitch_clock [dict create]
+  set ::restitch_clock_joins {}
+  set ::restitch_recording 0
   set chains [restitch_trace_all scan_in* scan_out* $expected]
   set all_flops {}
   foreach chain $chains {
@@ -630,6 +644,7 @@ proc restitch { sets expected band_um swap_um report } {
     puts $out [format "%s: %d flops on %d leaves, %d chains, %d neighbour swaps for the later leaf first" $label \
       [llength $flops] $leaves [llength $own] $swaps]
     puts $out [format "  %-14s %6s %6s %6s %8s %8s %8s" chain flops leaves joins "worst" "mean" "over_0"]
+    set ::restitch_recording 1
     foreach chain $own {
       set length [llength [dict get $chain flops]]
       set members [lrange $sequence $offset [expr { $offset + $length - 1 }]]
@@ -648,6 +663,7 @@ proc restitch { sets expected band_um swap_um report } {
         lappend lag_lines [format "  %-14s %-60s %-60s %7.1f" [[dict get $chain in] getName] {*}$join]
       }
     }
+    set ::restitch_recording 0
     puts $out [format "  joins between leaves: %d before, %d after" $before_joins $after_joins]
     incr total_before $before_joins
     incr total_after $after_joins
@@ -672,6 +688,9 @@ proc restitch { sets expected band_um swap_um report } {
   puts $out [format "  %-14s %-60s %-60s %7s" chain launch capture lag]
   foreach line $lag_lines {
     puts $out $line
+  }
+  foreach join [lsort -unique $::restitch_clock_joins] {
+    puts $out [format "  %-14s %-60s %-60s %s, no lag" "" {*}$join]
   }
   close $out
   utl::info FLW 1109 [format "restitch: %d chains, %d flops, joins between leaves %d -> %d (%d with capture later), %d\

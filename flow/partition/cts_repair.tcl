@@ -198,6 +198,21 @@ utl::info FLW 941 [format "%d macros on clkbuf_macro_root from %s (depth %d), %.
   %.1f ps expected at the slow corner when routed, for %.1f ps" $index [$tap getName] $depth $lead_slow $lead_fast \
   [expr { $lead_slow + $::env(PARTITION_MACRO_LEAD_GROWTH_PS) }] $::env(PARTITION_MACRO_TAP_LEAD_PS)]
 
+# The tree-stage database, before the chains change. The chains are then stitched again by clock leaf,
+# before the first repair: bands of 14 um (about two leaves), and a swap of neighbouring leaves for the
+# later one first where it lengthens the path by at most 5 um.
+orfs_write_db $::env(RESULTS_DIR)/4_0_tree.odb
+source flow/common/scan.tcl
+source flow/common/restitch.tcl
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if { [restitch_flop_p $inst] } {
+    lappend scan_flops [$inst getName]
+  }
+}
+restitch [list [list partition $scan_flops {}]] $scan_flops 14.0 5.0 $::env(REPORTS_DIR)/4_restitch.rpt
+estimate_parasitics -placement
+
 # The functional case analysis holds the scan enable constant, so repair_design has left its net, which
 # reaches every scan flop, without buffers. It is repaired with the case analysis lifted.
 unset_case_analysis [get_ports {test_mode scan_enable}]

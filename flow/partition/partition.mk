@@ -6,7 +6,7 @@ PARTITION_BUILD = build/$(PARTITION_LEVEL)
 PARTITION_PLACED = $(PARTITION_BUILD)/results/3_place.odb
 
 # scripts of the stages after placement, and of the last stage alone
-PARTITION_LAYOUT_SCRIPTS = flow/partition/cts.tcl flow/partition/cts_repair.tcl flow/common/route.tcl \
+PARTITION_LAYOUT_SCRIPTS = flow/partition/cts.tcl flow/partition/cts_repair.tcl flow/common/restitch.tcl flow/common/route.tcl \
   flow/common/layout_report.tcl
 PARTITION_FINISH_SCRIPTS = flow/partition/eco.tcl flow/partition/eco_swaps.tcl flow/partition/final.tcl \
   flow/common/routed_image.tcl
@@ -89,3 +89,17 @@ partition-scan-leaves:
 	$(call orfs,$(PARTITION_LEVEL),$(PARTITION_CONFIG),run RUN_SCRIPT=scripts/scan_leaves.tcl RUN_LOG_NAME_STEM=9_scan_leaves \
 	  LEAVES_ODB=$(LEAVES_ODB) LEAVES_REPORT=$(LEAVES_REPORT) $(if $(LEAVES_SDC),LEAVES_SDC=$(LEAVES_SDC) LEAVES_MARGIN_PS=$(LEAVES_MARGIN_PS)))
 
+# Not a stage of the flow: the restitch stage on damaged copies of the tree-stage database, which must stop
+# it with its own error, one damage a session (scripts/restitch_damage.tcl). Report in build/partition/reports.
+.PHONY: partition-restitch-damage
+RESTITCH_DAMAGES = chain flops port
+partition-restitch-damage:
+	rm -f $(PARTITION_BUILD)/reports/restitch_damage.rpt
+	for damage in $(RESTITCH_DAMAGES); do \
+	  $(call orfs,$(PARTITION_LEVEL),$(PARTITION_CONFIG),run RUN_SCRIPT=scripts/restitch_damage.tcl \
+	    RUN_LOG_NAME_STEM=9_restitch_damage_$$damage DAMAGE=$$damage) > $(PARTITION_BUILD)/logs/9_restitch_damage_$$damage.out 2>&1; \
+	  status=$$?; grep -h "^damage \|^\\[ERROR FLW-11\|^DAMAGE " $(PARTITION_BUILD)/logs/9_restitch_damage_$$damage.out \
+	    >> $(PARTITION_BUILD)/reports/restitch_damage.rpt; \
+	  test $$status -eq 0 || { echo "partition-restitch-damage: $$damage did not stop the stage as it must"; exit 1; }; \
+	done
+	cat $(PARTITION_BUILD)/reports/restitch_damage.rpt

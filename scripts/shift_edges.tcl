@@ -112,7 +112,7 @@ for {set group 0} {$group < 4} {incr group} {
 }
 # With EDGES_PORT_LINES=1, each scan port's worst setup and hold slack, one line a port, to compare builds.
 if {[info exists ::env(EDGES_PORT_LINES)] && $::env(EDGES_PORT_LINES)} {
-    foreach port [lsort -dictionary [get_full_name [get_ports {scan_in[*] scan_out[*]}]]] {
+    foreach port [lsort -dictionary [lmap object [get_ports {scan_in[*] scan_out[*]}] {get_full_name $object}]] {
         set option [expr {[string match scan_in* $port] ? "-from" : "-to"}]
         puts [format "PORT %s %s setup %s hold %s ps" $corner $port \
             [worst_of [find_timing_paths $option [get_ports $port] -path_delay max -group_path_count 1]] \

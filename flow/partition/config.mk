@@ -72,6 +72,10 @@ export HOLD_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
 export SLEW_MARGIN = 20
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/common/route.tcl
+# A path from a scan input is its port buffer and one wire to the chain's first flop, and legalisation and
+# the detailed route took 12.9 ps of hold from one that the global route had repaired to 10.0 ps (P7:
+# scan_in[8], -2.9 ps routed), so those paths are repaired to 25 ps.
+export ROUTE_SCAN_PORT_HOLD_MARGIN_PS = 25
 export ROUTE_SETUP_LIMIT_PS = -25
 export ROUTE_HOLD_LIMIT_PS = 0
 

@@ -1,0 +1,148 @@
+Hold-cell recovery: the restitched partition (P7) and top (C8)
+================================================================
+
+Release 1.1 carries 1,922 hold cells on Q to SI paths in each partition and 1,062 at the top, because its chains are
+stitched by location before the clock tree exists. ``scan_leaves_1_1.rst`` reads the cause on release 1.1's
+databases. This record changes the flow so that the chains are stitched again by clock leaf after the tree, and
+judges it on a development build: the partition P7 rebuilt from its tree stage on release 1.1's placement, and the
+top C8 rebuilt from placement on P7's views. Both were built from this repository's flow at the commits named below,
+in a build folder outside the repository, at the thread counts that the Makefiles fix. No RTL, constraint, margin or
+uncertainty changed.
+
+1. The restitch stage
+---------------------
+
+``flow/common/restitch.tcl``, called by each level's tree stage (``flow/partition/cts_repair.tcl``,
+``flow/cluster/cts_repair.tcl``) after the tree and before the first repair: in the partition right after the macro
+branch, at the top after the tree stage's arrival work (line FLW-0946) and before its design repair, with the
+fast-corner arrivals of that session's database. The stage first writes that database (``4_0_tree.odb``). Then:
+
+- Each chain is traced from its ``scan_in`` to its ``scan_out`` through buffers: the port buffer beside the input
+  pin (``port_buffer_*``, within 6 um of the pin), the flops, and the kept cell at the output (the output port
+  buffer, or an odd top chain's ``scan_out_inverter_*``). A top input whose net reaches a partition's ``scan_in`` is
+  left as it is. The stage stops when a chain can't be traced (FLW-1103), when the flops traced differ from the
+  level's scan flops (FLW-1105) or when a scan port has no buffer beside its pin (FLW-1102).
+- Each set of chains (the partition's 19; each stagger group's at the top, group 1 with its APB domain first) takes
+  its flops again: grouped by the cell that drives their clock pin, leaves in a serpentine over 14 um bands by their
+  centres, neighbouring leaves swapped where the later-arriving one then comes first and the path grows by at most
+  5 um, and within a leaf a nearest-neighbour path shortened by 2-opt. The sequence is cut at the chains' own
+  lengths, so each chain keeps its ports, its group and its length; a chain never ends on a synchronizer's first
+  stage.
+- Only connections change; no placed cell moves. The resizer's buffers on the old scan nets that then drive nothing
+  go, through the resizer's own ``remove_buffers``, one named cell a call. Removed by ``odb`` in the tree stage's
+  session, such a cell left the resizer a stale pin, and the next ``repair_design`` stopped with ORD-2018 (seen on
+  the first P7 run); ``remove_buffers`` with no name or an unmatched one removes every buffer, so each name and the
+  cell count after each call are checked.
+- The chains are traced again, and at the top exactly one chain must pass from the APB domain into the core
+  (FLW-1111, FLW-1112). The report (``4_restitch.rpt``) gives each chain's leaves and joins, and every join with its
+  capture-minus-launch lag at FF.
+
+``make partition-restitch-damage`` (``scripts/restitch_damage.tcl``) runs the stage on three damaged copies of the
+partition's tree-stage database, one a session, and passes only when each stops the stage with its own error
+(``release_1_2/restitch_damage.rpt``):
+
+.. code-block:: text
+
+   damage chain: SI of u_contexts.g_context\[8\].entry\[50\]$_DFF_P_, flop 100 of scan_in[3], disconnected
+   [ERROR FLW-1103] chain scan_in[3] to scan_out[3] cannot be traced after u_contexts.g_context\[3\].entry\[50\]$_DFF_P_: 0 scan loads
+   damage flops: u_contexts.g_context\[8\].entry\[50\]$_DFF_P_, flop 100 of scan_in[3], bypassed
+   [ERROR FLW-1105] the flops traced differ from the level's scan flops: 1 not on a chain (u_contexts.g_context\[8\].entry\[50\]$_DFF_P_), 0 traced that are not scan flops
+   damage port: port_buffer_23592 on scan_in[3] removed
+   [ERROR FLW-1102] scan port scan_in[3] has no buffer beside its pin: u_contexts.g_context\[11\].entry\[27\]$_DFF_P_ (SDFHx1_ASAP7_75t_L) meets it
+
+2. P7: the partition from its tree stage
+----------------------------------------
+
+Commit 077e824. The partition's results up to placement are release 1.1's (its clean build's ``3_place.odb``, the
+same file by SHA-1); the tree stage, global and detailed route, the last stage and the views ran again. The tree
+stage's tap choice is release 1.1's (line FLW-0941: 36.6 ps at SS, 46.7 ps expected routed).
+
+The restitch (``release_1_2/partition_restitch.rpt``, its summary):
+
+.. code-block:: text
+
+   partition: 3903 flops on 312 leaves, 19 chains, 46 neighbour swaps for the later leaf first
+   all: 19 chains, 3903 flops; joins between leaves 2437 before, 311 after, 136 of them with capture later than
+     launch; worst lag 7.6 ps; scan path 9658 um before, 15773 um after (flop to flop, by location); 12 resizer
+     buffers removed from the old scan nets
+
+The leaf order costs scan wire: 15,773 um of flop-to-flop distance against 9,658 um for the location stitch, since a
+leaf's flops lie in a box of about 10 um where the location stitch ran along two-row bands; 2-opt inside the
+leaves took about 1,000 um off the nearest-neighbour order.
+
+The first P7 run (P7a) routed with the flow as it stood and ended at -2.9 ps of hold at FF on the path from
+``scan_in[8]`` through its port buffer to its chain's first flop, which sits on a leaf 20 ps later than the mean
+clock arrival against which the port's input delay is set. Global routing had repaired that path to 10.0 ps, its
+legalisation left 5.3 ps and the detailed route -2.9 ps; such a path has no delay of its own beyond the port buffer
+to absorb it. The global route now repairs the paths from the scan inputs to 25 ps (``ROUTE_SCAN_PORT_HOLD_MARGIN_PS``
+in ``flow/partition/config.mk``; ``flow/common/route.tcl``), one HB4 cell at a time in front of the chain's first
+flop; the common 10 ps margin is unchanged. P7 ran from its global route again:
+
+.. code-block:: text
+
+   [INFO FLW-1142] scan_in[17]: hold 11.9 ps at stage10_recovery[39]$_DFF_P_/SI, against 25.0 ps: one hold cell
+   [INFO FLW-1142] scan_in[13]: hold 22.3 ps at stage12_meter[54]$_DFFE_PP_/SI, against 25.0 ps: one hold cell
+   [INFO FLW-1142] scan_in[8]: hold 11.5 ps at u_contexts.g_context[2].entry[16]$_DFF_P_/SI, against 25.0 ps: one hold cell
+   [INFO FLW-1142] scan_in[1]: hold 18.4 ps at u_contexts.g_context[5].entry[47]$_DFF_P_/SI, against 25.0 ps: one hold cell
+   [INFO FLW-1142] scan_in[0]: hold 20.4 ps at stage11[49]$_DFF_P_/SI, against 25.0 ps: one hold cell
+   [INFO FLW-1143] scan input paths: 5 hold cells to the margin of 25 ps
+
+The flow's own reports at each stage (``4_hold.rpt``, ``5_hold.rpt``, ``6_hold.rpt`` and the slack reports), P7
+against release 1.1's clean build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Hold cells, release 1.1
+     - Hold cells, P7
+     - Setup at SS / hold at FF, release 1.1
+     - Setup at SS / hold at FF, P7
+   * - tree
+     - 1,995, 5.57% (scan inputs 1,878)
+     - 281, 0.82% (scan inputs 166)
+     - +1.3 / +4.1 ps
+     - +1.3 / +4.1 ps
+   * - global route
+     - 2,048, 5.71% (scan inputs 1,922)
+     - 312, 0.91% (scan inputs 187)
+     - +0.7 / +10.0 ps
+     - +0.3 / +10.0 ps
+   * - routed, last stage
+     - 2,048, 5.71%
+     - 312, 0.91% of 3,482.6 um2
+     - +11.7 / +0.6 ps
+     - +5.2 / +4.5 ps
+
+The hold cells by class on the final database (``scripts/scan_leaves.tcl``, as in ``scan_leaves_1_1.rst``):
+
+.. code-block:: text
+
+   chains: 19, 3884 Q to SI links between flops, 311 of them join flops of different leaves (8.0%)
+   hold cells: 312, 31.8 um2; by class: q_to_si 182, port_to_si 19, other_si 0, input_port 104,
+     from_partition 0, to_partition 0, output_port 0, top 7
+
+Release 1.1: q_to_si 1,922, port_to_si 13, input_port 103, top 10. The Q to SI class falls by 90.5%; the cells on
+the scan ports' paths, which the restitch does not change but the new port margin does, are 19 against 13.
+
+The macros' clock lead, set by the last stage's flavour swaps (line FLW-0979) and read by ``make partition-clock``
+(one corner a session):
+
+.. code-block:: text
+
+   [INFO FLW-0979] macro lead: 7 branch buffers to RVT; lead of the late means 45.3 to 32.9 ps at the slow corner
+     and 19.0 to 15.2 ps at the fast one; least macro input hold 13.3 to 10.2 ps at the fast corner, 0 inputs
+     under 10.0 ps
+   slow lead: registers' earliest against the macros' latest -23.9 ps, late means 32.9 ps, early means 23.9 ps
+   slow hold: 0 macro inputs under 10 ps of slack, of 1266 (1266 constrained)
+   fast lead: registers' earliest against the macros' latest -14.4 ps, late means 19.4 ps, early means 15.2 ps
+   fast hold: 0 macro inputs under 10 ps of slack, of 1266 (1266 constrained)
+
+The least macro input hold is release 1.1's, 10.2 ps at FF, with no input under the 10 ps margin and no hold cell
+on a macro input, but the lead between late means is 32.9 ps against release 1.1's 29.0 ps: the swaps stop where one
+more would take a macro input under the margin, and that point now comes 3.9 ps higher (the binding input is
+``g_state_word[1].g_half[0]``'s ``wdata_in[48]`` at FF, launched 0.8 ps before the macro's clock). The partition's
+own spread at SS, earliest macro to latest register, is 63.9 ps against 54.3 ps.
+
+Placed cells: 22,603 a partition (release 1.1: 24,335), standard-cell area 3,482.6 um2 (3,659.2), SLVT 12.0% of
+cells (11.2%), utilization 52.1% (53.2%), 0 router markers.

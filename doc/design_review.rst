@@ -458,7 +458,9 @@ build").
      - low
      - After release 1.0: order the top chains by clock leaf after the tree, keeping the chain table, the 5%
        balance and the stagger groups, and measure the hold cells saved.
-     - Open. The release build repeats C6's hold cells by class (``FLW-0993`` lines of its global route).
+     - The release build repeats C6's hold cells by class (``FLW-0993`` lines of its global route). Release 1.2
+       stitches the chains again by clock leaf after the tree at both levels (Z1 to Z5): on C8 the top's scan
+       paths between leaves fall from 2,228 to 341 of 3,712; the release 1.2 build is planned.
    * - X4
      - The specification still gave the first estimates as the planned sizes: 27,000 cells a partition and 17,000
        at the top, against 22,621 and 24,907 synthesized.
@@ -526,6 +528,70 @@ record "Release 1.1: the clean build"), covers each row again.
      - C7 tree stage: pins within 3.3 ps at SS; routed, 6.2 ps at SS and 5.4 ps at FF in the same record.
        Release 1.1 build: the same routed pins (``6_clock_structure.rpt``), flat skew 62.9 ps at SS in its
        ``make checks``.
+
+Release 1.2: hold-cell recovery
+-------------------------------
+
+Release 1.1's chains are stitched by location before the tree, so 1,922 of each partition's 2,048 hold cells and
+1,062 of the top's 1,677 stand on Q to SI paths between clock leaves ("Release 1.1's scan chains against its clock
+leaves"). The plan for release 1.2 stitches the chains again by clock leaf after the tree, at each level before its
+first hold repair. Z1 to Z5 are the findings of a review of that plan. The development builds P7 and C8 are recorded
+in "Hold-cell recovery: the restitched partition (P7) and top (C8)"; the release 1.2 build is to cover each row
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 31 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - Each partition ``scan_in`` pin drives one SI through its own BUFx2 (``port_buffer_N``, placed beside the pin),
+       and each top ``scan_in`` port likewise; a rule that removed every buffer on a branch that fed only scan
+       inputs would take all of them and leave the ports driving nets of 100 um or more.
+     - medium
+     - Only the resizer's buffers on the scan nets that the restitch rewires, and that then drive nothing, are
+       removed; port buffers and the top's nets into partition ``scan_in`` pins stay; each chain's new first flop
+       connects behind its port buffer; the stage fails when a scan port has no buffer within 6 um of its pin.
+     - ``make partition-restitch-damage``: a removed port buffer stops the stage (FLW-1102). P7 removed 12 buffers
+       and C8 96; the partition's ``placement`` and ``electrical`` groups pass in P7's whole runs; C8's in its
+       whole runs.
+   * - Z2
+     - The top's tree stage adds delay cells to the quarter heads, moves late gates onto the column point and delays
+       the APB domain after the tree builder, so a leaf order read right after the tree would put the wrong leaf
+       first at a join.
+     - medium
+     - At the top the restitch runs after that arrival work (line FLW-0946) and before the design repair, with the
+       fast-corner arrivals of that database, and reports each join with its capture-minus-launch lag.
+     - C8: ``4_restitch.rpt`` (joins 2,228 to 341, worst lag 14.2 ps, the APB-to-core join between two clocks
+       listed apart) and the hold cells by class on the final top.
+   * - Z3
+     - ``runs/signoff.csv`` holds the partition's cell area as 3,596.46 um2; removing most of its scan hold cells
+       moves it by about 4%, outside the 2% that ``record`` allows, and a ``--release`` run fails on any open item.
+     - medium
+     - A development build comes first, ``runs/signoff.csv`` is renewed from its whole ``--record`` runs in the
+       release commit, and the clean release build is compared with it file by file.
+     - P7: cell area 3,596.46 to 3,419.86 um2 (-4.9%), both partition configurations SIGNOFF PASS in whole
+       ``--record`` runs; C8's runs likewise. The release build's comparison, planned.
+   * - Z4
+     - The stated figures were loose: three quarters of the 16,435 scan-path cells is about 12,300, not 15,000; the
+       top's 1,059 of 1,670 is a global-route figure; the partition's 1,922 include its port paths.
+     - low
+     - The saving is stated as at least about 12,300 placed cells, the bars are named by the ``make checks`` items
+       that measure them, and the cells on scan ports' paths are counted apart (``scripts/scan_leaves.tcl``).
+     - P7: ``q_to_si`` 1,922 to 182, ``port_to_si`` 13 to 19; placed cells 24,335 to 22,603 a partition. C8's
+       classes and placed cells in the same record.
+   * - Z5
+     - The top's scan pins are on the south edge, about 115 um from the nearest spine flop, and 19 chains cut from
+       one serpentine over a partition's height cannot all start and end near the south edge.
+     - low
+     - Each chain keeps its ``scan_in`` and ``scan_out`` bit, its group and its length from release 1.1, so the pins
+       keep their sides; each scan port's ``shift`` slack is reported against release 1.1.
+     - P7 and C8: chain lengths as release 1.1's in ``4_restitch.rpt``; each scan port's slack at SS, TT and FF
+       against release 1.1 (``scripts/port_slack_compare.py``), in the record.
 
 Model findings
 --------------

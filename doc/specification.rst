@@ -667,6 +667,14 @@ reset that the ASAP7 scan flops do not have. Every clock gate has its test enabl
 most 600 flops and are within 5% of each other in length, across both levels. No chain crosses between stagger
 groups, and no chain ends on the first stage of a synchronizer.
 
+From release 1.2 the chains are stitched twice. Placement stitches them by location; once each level's clock
+arrivals are final and before its first hold repair, they are stitched again by clock leaf: within the partition's
+chains, and within each stagger group's chains at the top, the flops are taken by the cell that drives their clock
+pin, the leaves in a serpentine by location with the later-arriving leaf first where two neighbours can swap, so
+that a chain crosses between leaves about once a leaf. Each chain keeps its ``scan_in`` and ``scan_out`` bit, its
+group and its length. A Q to SI path inside one leaf then needs no hold cell, where one between leaves loses hold by
+what its capture clock lags its launch clock.
+
 The chain length follows from the smallest group. With eight partition chains of 488 flops the top's own flops could
 not be cut into chains within 5% of them, because the APB domain alone (91 scan flops) formed group 2. The APB domain
 therefore shifts with group 1, which places the top's 3,730 scan flops in groups of 1,478, 824, 0 and 1,428. These

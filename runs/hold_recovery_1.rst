@@ -146,3 +146,52 @@ own spread at SS, earliest macro to latest register, is 63.9 ps against 54.3 ps.
 
 Placed cells: 22,603 a partition (release 1.1: 24,335), standard-cell area 3,482.6 um2 (3,659.2), SLVT 12.0% of
 cells (11.2%), utilization 52.1% (53.2%), 0 router markers.
+
+3. C8: the top from placement on P7's views
+-------------------------------------------
+
+Commit efbe4b4 (the flow of 077e824). ``cluster-place`` to ``views``, then the top's two whole runs with
+``--record`` one after the other and the parts of ``make checks`` one by one (``four-state``, both scan simulations,
+``checks-partition``, ``checks-cluster``, ``stagger-routed``, ``flat-timing``, ``ir-table``), all exit 0. Stage times:
+place 560 s, IR early 348 s, tree 864 s, global route 947 s, route 3,298 s, repair stage 1,332 s, last stage 544 s,
+views 715 s; ``tfp_cluster`` 2,497 s and ``tfp_cluster_shift`` 2,650 s.
+
+The restitch (``release_1_2/cluster_restitch.rpt``): joins between leaves 2,228 to 341 over the 18 top chains
+(155 with the capture later), worst lag 14.2 ps at FF, the one APB-to-core join listed apart (two clocks in
+``func``), 96 resizer buffers removed, scan path 14,983 to 17,912 um by location.
+
+.. code-block:: text
+
+   SIGNOFF PASS tfp_cluster: 30 passed; not applicable: frozen, antenna, faults, record
+   SIGNOFF PASS tfp_cluster_shift: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS hold_buffers_top: 740 hold buffers, 75.5 of 4486.2 um2 of cells, 1.68%, limit under 8%, 48 delay line stages not counted
+   PASS hold_buffers_cluster: 3236 hold buffers, 330.3 of 32347.3 um2 of cells, 1.02%, limit under 8%, 48 delay line stages not counted
+   PASS slvt_top: 7520 of 28523 cells SLVT, 26.36%, limit 32%
+   PASS slvt_cluster: 29280 of 209347 cells SLVT, 13.99%, limit 32%
+   PASS chains: 170 chains of 204 to 212 flops, 3.92% apart, limits 600 and 5%
+   HOLD all 740 cells, 75.5 um2: si 119 input_port 275 from_partition 1 to_partition 0 output_port 0 top 345
+
+Against release 1.1: the top's hold cells 1,677 to 740 (3.75% to 1.68%), its Q to SI cells 1,062 to 119 (-88.8%),
+both levels 5.45% to 1.02%; placed cells over both levels 224,100 to 209,347 (8 x 22,603 + 28,523; -14,753); top
+sign-off setup ``func`` +68.3 ps at SS (+51.4), hold +6.8 ps at FF (+5.0); power 324.62 mW in ``func`` (324.64) and
+145.62 mW in ``shift`` (146.12); the top's cell area 4,058.5 um2 in sign-off, wire length 639,640 um. Each scan
+port's ``shift`` slack at SS, TT and FF against release 1.1 is in ``release_1_2/port_slack_shift.txt``: the least
+setup over the ports 291.7 ps at SS (281.9), the least hold 1,141.0 ps (1,135.7); single ports lost up to 180.2 ps
+(``scan_in[146]`` at SS, 1,307.5 to 1,127.3 ps), none near zero.
+
+Flat timing (``make flat-timing``, both levels' routed netlists) passes every item, but the flat core clock skew at SS
+is 91.2 ps, against release 1.1's 62.9 ps and the 80 ps bar that release 1.1 set:
+
+.. code-block:: text
+
+   PASS skew_fast: 65.8 ps, from 266.9 ps at u_partition_2/g_state_word[0].g_half[1].u_state.u_macro/wclk, limit 100 ps
+   PASS insertion_slow: 497.4 ps at u_partition_7/u_contexts.g_context[11].entry[87]$_SDFF_PP0_/CLK, limit 595 ps, over 35041 sinks (31400 inside partitions, 95 on other clocks left out)
+   PASS skew_slow: 91.2 ps, from 406.2 ps at u_partition_2/g_state_word[0].g_half[1].u_state.u_macro/wclk, limit 100 ps
+
+The earliest pin is a partition's SRAM clock at 406.2 ps and the latest a register at 497.4 ps. The partition's own
+spread rose from 54.3 to 63.9 ps (section 2: its macros' lead stops at 32.9 ps and its earliest macro pin is 8.4 ps
+earlier than release 1.1's), which explains about 10 ps of the 28.3 ps; the rest, 18 ps, lies in the top's
+registers' late end (insertion 497.4 ps against 480.4), whose cause has not been read yet. Until it is read and
+mended, release 1.2 is not cut: its bar on flat skew is not met on C8, and release 1.1 stays the release. Not yet
+run on C8: the chain table's regeneration into ``doc/scan_chains.rst`` (the probe wrote it outside the repository),
+``make checks`` as one command, and the release build.

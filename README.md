@@ -125,6 +125,8 @@ for the Murphi models. The ASAP7 platform of OpenROAD-flow-scripts is used as in
 | `make cluster-ir-early` | the top's power and static IR on its placed database, and the bump sources that its sign-off reads (`signoff/tfp_cluster_bumps.toml`, compared under `[[rebuilt]]`) |
 | `make views` | the hand-off views of both levels from their routed databases (`build/views/`), checked by `scripts/check_views.sh` |
 | `make checks` | the project's own checks (`scripts/checks.mk`): `four-state`, `scan-sim-partition`, `scan-sim-cluster`, `checks-partition`, `checks-cluster`, `flat-timing`, `stagger-routed`, `ir-table` |
+| `make partition-scan-leaves`, `make cluster-scan-leaves` | not a stage: each level's scan chains against its clock leaves, the joins between leaves and the hold cells by class, with the ports' paths apart (`scripts/scan_leaves.tcl`); `LEAVES_ODB` or `CLUSTER_LEAVES_ODB` names the database, and with an SDC it reads the Q to SI hold slack before repair |
+| `make partition-restitch-damage` | not a stage: the restitch stage (`flow/common/restitch.tcl`) on three damaged copies of the partition's tree-stage database, each of which must stop it with its own error |
 | `make ir-doc` | the IR table of `doc/ir_drop.rst` and the top's IR maps from the full runs under `build/signoff` |
 | `make signoff` | both levels from a clean checkout to GDS, the views, the full `signoff run` of each level and shift variant (stages `signoff-tfp_partition`, `signoff-tfp_partition_shift`, `signoff-tfp_cluster`, `signoff-tfp_cluster_shift`), and `make checks` (stage `signoff-checks`); it runs outside CI. Each stage's wall time goes to `build/signoff_times.log`, and `SIGNOFF_FROM=stage` resumes a cut-off run at that stage from what `build/` holds |
 | `make model` | the Murphi models (outside CI) |

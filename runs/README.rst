@@ -250,3 +250,28 @@ macros, taps and fill.
      - 0
      - 4,569
      - ``release_1_1.rst``
+   * - P7
+     - partition
+     - 077e824
+     - rebuilt from its tree stage with the chains stitched again by clock leaf, to GDS and views; both
+       configurations SIGNOFF PASS in whole ``--record`` runs; hold cells 0.91%
+     - +6.9
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 3,420
+     - ``hold_recovery_1.rst``
+   * - C8
+     - cluster
+     - efbe4b4
+     - rebuilt from placement on P7's views with the top's chains stitched again, to GDS and views; both
+       configurations SIGNOFF PASS in whole ``--record`` runs; hold cells 1.68%; flat skew 91.2 ps at SS, over
+       release 1.1's 80 ps bar
+     - +68.3
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 4,059
+     - ``hold_recovery_1.rst``

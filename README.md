@@ -29,6 +29,15 @@ protects is (least macro input hold 10.2 ps at FF, no hold cell on a macro input
 took 8 `func` hold cells and keeps X1's weakness; most of the top's hold cells sit on scan paths between clock
 leaves (X3). `signoff/pending` holds only the early run's two rows, each with its reason.
 
+**Release 1.2 is in development and not cut.** From commit 7831ccd the flow stitches the scan chains again by
+clock leaf after each level's tree (`flow/common/restitch.tcl`), and from 077e824 the partition repairs the paths
+from its scan inputs to a hold margin of 25 ps. The development builds P7 (partition) and C8 (top) give SIGNOFF PASS
+in whole runs of all four configurations, which renewed `runs/signoff.csv`; hold cells fall from 5.45% to 1.02% of
+the cell area over both levels (top 1.68%, partition 0.91%) and placed cells from 224,100 to 209,347. But C8's flat
+core clock skew at SS is 91.2 ps, over the 80 ps that release 1.1 met (62.9 ps), so release 1.1 stays the release
+until that is mended and a clean release build has run (`runs/hold_recovery_1.rst`). Since `runs/signoff.csv` now
+holds P7's and C8's figures, release 1.1 is rebuilt and judged from its own commit b9d760b, whose file is its own.
+
 **Release 1.0 is commit 9f03f39, and stays buildable as it is.** **Its clean build gives SIGNOFF PASS in the `--release` runs of all four configurations and `make checks` passes: release 1.0 is signed off.** Its RTL, constraints and flow are C6's (`runs/closure_c6.rst`); the
 commit only split `make signoff`'s sign-off runs into stages of their own. The commits after it up to f820a4a changed
 documents, run records and the project's probe scripts (`make cluster-pre-repair-hold`, `scripts/hold_classes.tcl`),

@@ -190,8 +190,24 @@ is 91.2 ps, against release 1.1's 62.9 ps and the 80 ps bar that release 1.1 set
 
 The earliest pin is a partition's SRAM clock at 406.2 ps and the latest a register at 497.4 ps. The partition's own
 spread rose from 54.3 to 63.9 ps (section 2: its macros' lead stops at 32.9 ps and its earliest macro pin is 8.4 ps
-earlier than release 1.1's), which explains about 10 ps of the 28.3 ps; the rest, 18 ps, lies in the top's
-registers' late end (insertion 497.4 ps against 480.4), whose cause has not been read yet. Until it is read and
-mended, release 1.2 is not cut: its bar on flat skew is not met on C8, and release 1.1 stays the release. Not yet
+earlier than release 1.1's), which explains about 10 ps of the 28.3 ps; the rest lies in the partitions' clock pins at the top, read from the top's
+``6_clock_structure.rpt`` (SS, FF):
+
+.. code-block:: text
+
+   C8                      release 1.1
+   u_partition_0/clk  278.5  166.8     276.1  163.1
+   u_partition_1/clk  279.6  167.9     276.4  163.4
+   u_partition_2/clk  267.4  156.6     270.4  158.2
+   u_partition_3/clk  274.6  163.5     270.2  158.0
+   u_partition_4/clk  279.2  165.6     271.5  159.1
+   u_partition_5/clk  286.4  172.5     271.1  158.8
+   u_partition_6/clk  284.1  169.7     271.6  159.2
+   u_partition_7/clk  291.3  176.7     271.9  159.5
+
+The pins spread over 23.9 ps at SS against 6.2 ps: columns 2 and 3 (partitions 4 to 7) come 8 to 19 ps later than
+release 1.1's, and partition 2 3 ps earlier, so the latest register (in ``u_partition_7``) and the earliest SRAM
+(in ``u_partition_2``) sit at the two ends. Why the columns no longer match on C8 (their loads, the placement on
+P7's views, or the tree stage's delay cells) has not been read yet. Until it is read and mended, release 1.2 is not cut: its bar on flat skew is not met on C8, and release 1.1 stays the release. Not yet
 run on C8: the chain table's regeneration into ``doc/scan_chains.rst`` (the probe wrote it outside the repository),
 ``make checks`` as one command, and the release build.

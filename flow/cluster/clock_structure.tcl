@@ -113,11 +113,22 @@ proc structure_pins {group} {
         lappend pins clkbuf_branch_${group}_$stage/Y
         incr stage
     }
-    lappend pins clkbuf_column_$group/Y u_partition_[expr {2 * $group}]/clk u_partition_[expr {2 * $group + 1}]/clk
+    foreach partition [list [expr {2 * $group}] [expr {2 * $group + 1}]] {
+        lappend pins clkbuf_pin_$partition/Y u_partition_$partition/clk
+    }
     if {[[ord::get_db_block] findInst clkbuf_spine_$group] != "NULL"} {
         lappend pins clkbuf_spine_$group/Y
     }
     return $pins
+}
+
+# the branch's last buffer ahead of the pin buffers, whose net crosses the spine at the column point
+proc last_branch_stage {group} {
+    set stage 1
+    while {[[ord::get_db_block] findInst clkbuf_branch_${group}_[expr {$stage + 1}]] != "NULL"} {
+        incr stage
+    }
+    return clkbuf_branch_${group}_$stage
 }
 
 # the loads of a structure net by instance, and the distance from its driver to each partition pin on it
@@ -164,7 +175,10 @@ proc report_clock_structure {file} {
             }
             puts $out [format "%-48s %10s %10s" $name {*}$times]
         }
-        puts $out [structure_net_loads clkbuf_column_$group]
+        puts $out [structure_net_loads [last_branch_stage $group]]
+        foreach partition [list [expr {2 * $group}] [expr {2 * $group + 1}]] {
+            puts $out [structure_net_loads clkbuf_pin_$partition]
+        }
         puts $out [structure_net_loads clkbuf_spine_$group]
         set registers [quarter_registers $group]
         if {[llength $registers]} {

@@ -156,24 +156,38 @@ for {set group 0} {$group < 4} {incr group} {
     set tail [[$root findITerm Y] getNet]
     set path [list [list $start_x $lane_y($group)] [list $half_x $lane_y($group)] [list $column_x($group) $lane_y($group)]]
 
-    # branch buffers at equal fractions of the path, the column buffer at its end
-    for {set stage 1} {$stage <= $branch_stages} {incr stage} {
+    # branch buffers at equal fractions of the path but the last; the branch ends at the column point
+    for {set stage 1} {$stage < $branch_stages} {incr stage} {
         lassign [path_point $path [expr {double($stage) / $branch_stages}]] x y
-        set name [expr {$stage == $branch_stages ? "clkbuf_column_$group" : "clkbuf_branch_${group}_$stage"}]
-        set buffer [structure_buffer $buffer_master $name $x $y]
+        set buffer [structure_buffer $buffer_master clkbuf_branch_${group}_$stage $x $y]
         [$buffer findITerm A] connect $tail
         set tail [[$buffer findITerm Y] getNet]
     }
-    set column_net($group) $tail
+    set branch_end $tail
 
-    # The column buffer drives the two partitions alone, so that the four column nets carry the same loads.
+    # The branch's last stage is a pin buffer beside each of the column's two partition clock pins, which
+    # lie about 55 um north and south of the column point. The global router keeps a clock net to M5 and
+    # above only where none of its loads is a register's clock pin, and a partition's clock pin counts as
+    # one. With a single column buffer at the column point, the 110 um run across the spine was such a net:
+    # release 1.1 found M5 for it, but C8 took M3 for half or all of each run, which put columns 2 and 3
+    # up to 19 ps behind at SS and the flat skew at 91.2 ps. Now the run across the spine belongs to the
+    # branch end's net, whose loads are buffers alone, and each pin buffer's net is about a micron long.
+    # The stage count from the root to the pins stays as it was.
+    foreach partition [list [expr {2 * $group}] [expr {2 * $group + 1}]] {
+        set pin_box [[[$block findInst u_partition_$partition] findITerm clk] getBBox]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set y [expr {$pin_y + ($pin_y < $centre_y ? 3 : -4) * $row}]
+        set buffer [structure_buffer $buffer_master clkbuf_pin_$partition $column_x($group) $y]
+        [$buffer findITerm A] connect $branch_end
+        set pin_net($partition) [[$buffer findITerm Y] getNet]
+    }
+
     # The spine's clocks in the column, the head of the quarter tree, the late clock gates that the clock
-    # stage hangs on the column point and, for group 1, the APB domain's test clock, take the same branch end
-    # through a spine buffer beside it. On C5 and C6 the column nets carried these loads too, and the
-    # partitions' pins spread over 17 to 21 ps at SS on the routed top.
+    # stage hangs on the column point and, for group 1, the APB domain's test clock, take the branch end
+    # through a spine buffer at the column point. On C5 and C6 the partitions' pin nets carried these loads
+    # too, and the partitions' pins spread over 17 to 21 ps at SS on the routed top.
     # Group 2 has no clock in the spine, and its spine buffer drives nothing: it loads the branch end as the
     # others do (without it, column 2's pins came 6.7 ps early at the tree stage).
-    set branch_end [[[$block findInst clkbuf_column_$group] findITerm A] getNet]
     set spine [structure_buffer $buffer_master clkbuf_spine_$group $column_x($group) \
         [expr {$centre_y + $lane($group) * 6 * $row}]]
     [$spine findITerm A] connect $branch_end
@@ -184,7 +198,8 @@ for {set group 0} {$group < 4} {incr group} {
         set inst [$load getInst]
         $load disconnect
         if {[[$inst getMaster] getName] eq "tfp_partition"} {
-            $load connect $column_net($group)
+            regexp {u_partition_(\d+)} [$inst getName] -> partition
+            $load connect $pin_net($partition)
             continue
         }
         incr spine_loads
@@ -202,9 +217,9 @@ for {set group 0} {$group < 4} {incr group} {
         }
     }
     set quarter_net($group) [expr {$quarter eq "" ? "" : [[$quarter findITerm Y] getNet]}]
-    utl::info FLW 951 [format "group %d: root, %d branch stages over %.1f um, column point at x = %.3f um, %d loads, %s" \
+    utl::info FLW 951 [format "group %d: root, %d branch stages over %.1f um (the last a buffer at each partition pin), column point at x = %.3f um, %d loads, %s" \
         $group $branch_stages [expr {[path_length $path] / double($dbu)}] [expr {$column_x($group) / double($dbu)}] [llength $loads] \
-        [expr {$spine_loads ? "the spine buffer beside the column buffer for all but the partitions" : "the spine buffer unloaded"}]]
+        [expr {$spine_loads ? "the spine buffer at the column point for all but the partitions" : "the spine buffer unloaded"}]]
 }
 
 # The shift gates' latch and AND share one clock net, so their clock-gating hold at the fast corner is

@@ -152,7 +152,7 @@ for {set group 0} {$group < 4} {incr group} {
         continue
     }
     set quarter_net [[$quarter findITerm Y] getNet]
-    # the spine buffer's net, which takes the same branch end as the column buffer
+    # the spine buffer's net, which takes the same branch end as the pin buffers
     set column_net [[[$block findInst clkbuf_spine_$group] findITerm Y] getNet]
 
     # heads: the quarter's own register tree, then each gate

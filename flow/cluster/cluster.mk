@@ -103,7 +103,8 @@ cluster-route-probe:
 	  openroad -no_init -no_splash -threads 8 -exit scripts/route_probe.tcl | tee $(CLUSTER_BUILD)/probe/probe.log; \
 	  exit $${PIPESTATUS[0]}
 
-# Hold repair on the routed top in func, capture and shift in turn, each with the routes' own parasitics,
+# The columns' clock matched by flavour swaps on the routed top (column_balance.tcl), then hold repair on it
+# in func, capture and shift in turn, each with the routes' own parasitics,
 # one route of every net that the repairs touched, then setup and hold in every mode. A route that stops on
 # a pin without access point names it, and the next attempt starts again from the repaired database with
 # that pin's net freed too. The routed database before it is
@@ -113,6 +114,7 @@ cluster-eco:
 	test -f $(CLUSTER_RESULTS)/5_route_routed.odb || cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_RESULTS)/5_route_routed.odb
 	cp $(CLUSTER_RESULTS)/5_route_routed.odb $(CLUSTER_RESULTS)/5_route.odb
 	$(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CLUSTER_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract)
+	$(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CLUSTER_FLOW)/column_balance.tcl RUN_LOG_NAME_STEM=5_4_column_balance)
 	for mode in $(CLUSTER_ECO_MODES); do \
 	  $(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CLUSTER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_$$mode ECO_MODE=$$mode) || exit 1; \
 	done

@@ -69,6 +69,9 @@ export CLUSTER_PARTITION_REGISTER_PS = 188
 # 20 ps before to 15 ps after, inside the partitions' own register spread. A delay cell moves a set by
 # about 30 ps.
 export CLUSTER_QUARTER_WINDOW_PS = -20 15
+# The routed top's groups are matched at their partitions' clock pins to within this much at SS, by flavour
+# swaps on each earlier group's root and branch buffers before the repair stage (column_balance.tcl).
+export CLUSTER_COLUMN_BALANCE_PS = 1.5
 
 # timing repair after the tree and at global route
 # Hold is repaired at the tree and in the global-route stage's own session only to the SDC's hold

@@ -3,9 +3,9 @@
 # branches' own routes and neighbours: on C9 the branches of the east side ran on the same layers as the west
 # side's, yet column 2's pins came 9 ps and column 3's 18 ps after columns 0 and 1 at SS, since group 3's two
 # branch nets took detours of 18 and 14 um off their lane, and the east spine's denser wiring loads both east
-# branches more. Each earlier group's shared path (its root buffer and branch buffers, which clock its
-# partitions and its quarter alike) is slowed from SLVT to LVT or RVT, one cell a step, the step that brings the
-# mean of the group's two partition pins nearest the latest group's mean at SS, until no step comes nearer.
+# branches more. Each earlier group's cells are slowed from SLVT to LVT or RVT a step at a time, each step the
+# one that brings the mean of the group's two partition pins nearest the latest group's mean at SS, until no
+# step comes nearer: first its two pin buffers together, then its shared path (the root and branch buffers).
 # Only the master changes: the cells keep their place, pins and wires, so the routes' extracted parasitics
 # stay valid for the repair stage that follows.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -47,41 +47,67 @@ set before {}
 for {set group 0} {$group < 4} {incr group} {
     dict set before $group [list [group_arrival $group max] [group_arrival $group min]]
 }
-set target [tcl::mathfunc::max {*}[lmap {group times} $before {lindex $times 0}]]
-puts $out [format "target: the latest group's partition pins, %.1f ps at SS (late); tolerance %.1f ps" $target $tolerance]
+set ::target [tcl::mathfunc::max {*}[lmap {group times} $before {lindex $times 0}]]
+puts $out [format "target: the latest group's partition pins, %.1f ps at SS (late); tolerance %.1f ps" $::target $tolerance]
+
+# a step: the cells to the next slower flavour together, kept if it brings the group nearer the target
+proc try_step {group cells} {
+
+    set masters {}
+    foreach inst $cells {
+        set master [slower_master $inst]
+        if {$master eq ""} {
+            return ""
+        }
+        lappend masters $master
+    }
+    set old [lmap inst $cells {$inst getMaster}]
+    foreach inst $cells master $masters {
+        $inst swapMaster $master
+    }
+    set next [group_arrival $group max]
+    foreach inst $cells master $old {
+        $inst swapMaster $master
+    }
+    list $cells $masters $next
+}
 
 set swaps 0
 for {set group 0} {$group < 4} {incr group} {
-    set cells [list [clock_inst clkbuf_root_$group]]
+    set pins [list [clock_inst clkbuf_pin_[expr {2 * $group}]] [clock_inst clkbuf_pin_[expr {2 * $group + 1}]]]
+    set shared [list [clock_inst clkbuf_root_$group]]
     set stage 1
     while {[$block findInst clkbuf_branch_${group}_$stage] != "NULL"} {
-        lappend cells [$block findInst clkbuf_branch_${group}_$stage]
+        lappend shared [$block findInst clkbuf_branch_${group}_$stage]
         incr stage
     }
     set arrival [group_arrival $group max]
-    while {$target - $arrival > $tolerance} {
-        set best ""
-        foreach inst $cells {
-            set master [slower_master $inst]
-            if {$master eq ""} {
-                continue
+    # The pin buffers first, both together: they delay the partitions alone, where the shared cells delay the
+    # group's quarter too, and with it the top's registers behind the input ports, whose budgets are set at
+    # the mean register arrival. On C10, which slowed the shared cells only, the repair stage ended with
+    # func hold at -4.3 ps on an input into group 0 and setup at -17.8 ps where a capture-mode hold cell on
+    # desc_valid met a clock gate's enable.
+    foreach candidates [list [list $pins] [lmap inst $shared {list $inst}]] {
+        while {$::target - $arrival > $tolerance} {
+            set best ""
+            foreach cells $candidates {
+                set step [try_step $group $cells]
+                if {$step ne "" && ($best eq "" || abs($::target - [lindex $step 2]) < abs($::target - [lindex $best 2]))} {
+                    set best $step
+                }
             }
-            set old [$inst getMaster]
-            $inst swapMaster $master
-            set next [group_arrival $group max]
-            $inst swapMaster $old
-            if {$best eq "" || abs($target - $next) < abs($target - [lindex $best 2])} {
-                set best [list $inst $master $next]
+            if {$best eq "" || abs($::target - [lindex $best 2]) >= abs($::target - $arrival)} {
+                break
             }
+            lassign $best cells masters next
+            foreach inst $cells master $masters {
+                $inst swapMaster $master
+            }
+            puts $out [format "group %d: %s to %s, pins %.1f to %.1f ps at SS" $group [join [lmap inst $cells {$inst getName}] " and "] \
+                [[lindex $masters 0] getName] $arrival $next]
+            set arrival $next
+            incr swaps [llength $cells]
         }
-        if {$best eq "" || abs($target - [lindex $best 2]) >= abs($target - $arrival)} {
-            break
-        }
-        lassign $best inst master next
-        $inst swapMaster $master
-        puts $out [format "group %d: %s to %s, pins %.1f to %.1f ps at SS" $group [$inst getName] [$master getName] $arrival $next]
-        set arrival $next
-        incr swaps
     }
 }
 

@@ -131,6 +131,22 @@ cluster-eco:
 	  $(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CLUSTER_FLOW)/eco_check.tcl RUN_LOG_NAME_STEM=5_7_eco_check_$$mode ECO_MODE=$$mode) || exit 1; \
 	done
 
+# Not a stage of the flow: the column balance on a damaged copy of the routed top (a partition's clk without a
+# clock), which must stop with FLW-1151. Report in build/cluster/reports/balance_damage.rpt.
+.PHONY: cluster-balance-damage
+cluster-balance-damage:
+	$(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CURDIR)/scripts/column_balance_damage.tcl RUN_LOG_NAME_STEM=9_balance_damage) \
+	  > $(CLUSTER_BUILD)/logs/9_balance_damage.out 2>&1 || { echo "cluster-balance-damage: the damaged copy was not written"; exit 1; }
+	$(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CLUSTER_FLOW)/column_balance.tcl RUN_LOG_NAME_STEM=9_balance_damaged \
+	  COLUMN_BALANCE_ODB=9_balance_damaged.odb) > $(CLUSTER_BUILD)/logs/9_balance_damaged.out 2>&1; \
+	  status=$$?; rm -f $(CLUSTER_RESULTS)/9_balance_damaged.odb; \
+	  grep -h "^damage:" $(CLUSTER_BUILD)/logs/9_balance_damage.out > $(CLUSTER_BUILD)/reports/balance_damage.rpt; \
+	  grep -h "ERROR FLW-1151" $(CLUSTER_BUILD)/logs/9_balance_damaged.out >> $(CLUSTER_BUILD)/reports/balance_damage.rpt; \
+	  cat $(CLUSTER_BUILD)/reports/balance_damage.rpt; \
+	  test $$status -ne 0 && grep -q "FLW-1151" $(CLUSTER_BUILD)/reports/balance_damage.rpt || \
+	    { echo "cluster-balance-damage: the balance did not stop with FLW-1151"; exit 1; }
+	echo "cluster-balance-damage: the balance stopped with FLW-1151, as it must"
+
 # Not a stage of the flow: the worst hold paths at FF and setup path at SS of each mode on the routed top
 # before the repair stage (5_route_routed.odb, which the stage keeps), to name the paths that the repair took.
 # Reports in build/cluster/pre_repair/.

@@ -9,7 +9,9 @@
 # Only the master changes: the cells keep their place, pins and wires, so the routes' extracted parasitics
 # stay valid for the repair stage that follows.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# COLUMN_BALANCE_ODB names another database for a trial (make cluster-balance-damage); it is never written.
+set odb_in [expr {[info exists ::env(COLUMN_BALANCE_ODB)] ? $::env(COLUMN_BALANCE_ODB) : "5_route.odb"}]
+load_design $odb_in 5_route.sdc
 source flow/common/layout_report.tcl
 source $::env(CLUSTER_FLOW)/clock_structure.tcl
 set ::clock_tree_built 1
@@ -130,4 +132,6 @@ close $out
 puts [exec cat $::env(REPORTS_DIR)/5_column_balance.rpt]
 utl::info FLW 1150 [format "column balance: %d flavour swaps, the groups' partition pins within %.1f ps at SS and %.1f ps at FF" \
     $swaps $spread_slow $spread_fast]
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+if {$odb_in eq "5_route.odb"} {
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+}

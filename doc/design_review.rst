@@ -535,9 +535,9 @@ Release 1.2: hold-cell recovery
 Release 1.1's chains are stitched by location before the tree, so 1,922 of each partition's 2,048 hold cells and
 1,062 of the top's 1,677 stand on Q to SI paths between clock leaves ("Release 1.1's scan chains against its clock
 leaves"). The plan for release 1.2 stitches the chains again by clock leaf after the tree, at each level before its
-first hold repair. Z1 to Z5 are the findings of a review of that plan. The development builds P7 and C8 are recorded
-in "Hold-cell recovery: the restitched partition (P7) and top (C8)"; the release 1.2 build is to cover each row
-again.
+first hold repair. Z1 to Z5 are the findings of a review of that plan, and Z6 was found on its first top, C8. The
+development builds P7 and C8 to C11 are recorded in "Hold-cell recovery: the restitched partition (P7) and top
+(C8)"; the release 1.2 build is to cover each row again.
 
 .. list-table::
    :header-rows: 1
@@ -557,8 +557,8 @@ again.
        removed; port buffers and the top's nets into partition ``scan_in`` pins stay; each chain's new first flop
        connects behind its port buffer; the stage fails when a scan port has no buffer within 6 um of its pin.
      - ``make partition-restitch-damage``: a removed port buffer stops the stage (FLW-1102). P7 removed 12 buffers
-       and C8 96; the partition's ``placement`` and ``electrical`` groups pass in P7's whole runs; C8's in its
-       whole runs.
+       and C8 and C9 96 each; the partition's ``placement`` and ``electrical`` groups pass in P7's whole runs; the
+       top's in C8's and C11's whole runs.
    * - Z2
      - The top's tree stage adds delay cells to the quarter heads, moves late gates onto the column point and delays
        the APB domain after the tree builder, so a leaf order read right after the tree would put the wrong leaf
@@ -567,7 +567,8 @@ again.
      - At the top the restitch runs after that arrival work (line FLW-0946) and before the design repair, with the
        fast-corner arrivals of that database, and reports each join with its capture-minus-launch lag.
      - C8: ``4_restitch.rpt`` (joins 2,228 to 341, worst lag 14.2 ps, the APB-to-core join between two clocks
-       listed apart) and the hold cells by class on the final top.
+       listed apart) and the hold cells by class on the final top; C9's tree stage, which C11 keeps: joins 2,228 to
+       341, worst lag 17.6 ps (``release_1_2/cluster_restitch.rpt``).
    * - Z3
      - ``runs/signoff.csv`` holds the partition's cell area as 3,596.46 um2; removing most of its scan hold cells
        moves it by about 4%, outside the 2% that ``record`` allows, and a ``--release`` run fails on any open item.
@@ -575,23 +576,38 @@ again.
      - A development build comes first, ``runs/signoff.csv`` is renewed from its whole ``--record`` runs in the
        release commit, and the clean release build is compared with it file by file.
      - P7: cell area 3,596.46 to 3,419.86 um2 (-4.9%), both partition configurations SIGNOFF PASS in whole
-       ``--record`` runs; C8's runs likewise. The release build's comparison, planned.
+       ``--record`` runs; C8's and C11's runs likewise. The release build's comparison, planned.
    * - Z4
      - The stated figures were loose: three quarters of the 16,435 scan-path cells is about 12,300, not 15,000; the
        top's 1,059 of 1,670 is a global-route figure; the partition's 1,922 include its port paths.
      - low
      - The saving is stated as at least about 12,300 placed cells, the bars are named by the ``make checks`` items
        that measure them, and the cells on scan ports' paths are counted apart (``scripts/scan_leaves.tcl``).
-     - P7: ``q_to_si`` 1,922 to 182, ``port_to_si`` 13 to 19; placed cells 24,335 to 22,603 a partition. C8's
-       classes and placed cells in the same record.
+     - P7: ``q_to_si`` 1,922 to 182, ``port_to_si`` 13 to 19; placed cells 24,335 to 22,603 a partition. C11:
+       ``q_to_si`` 1,062 to 78, placed cells 224,100 to 209,099 over both levels (``release_1_2.rst``).
    * - Z5
      - The top's scan pins are on the south edge, about 115 um from the nearest spine flop, and 19 chains cut from
        one serpentine over a partition's height cannot all start and end near the south edge.
      - low
      - Each chain keeps its ``scan_in`` and ``scan_out`` bit, its group and its length from release 1.1, so the pins
        keep their sides; each scan port's ``shift`` slack is reported against release 1.1.
-     - P7 and C8: chain lengths as release 1.1's in ``4_restitch.rpt``; each scan port's slack at SS, TT and FF
-       against release 1.1 (``scripts/port_slack_compare.py``), in the record.
+     - P7, C8 and C11: chain lengths as release 1.1's in ``4_restitch.rpt``; each scan port's slack at SS, TT and
+       FF against release 1.1 (``scripts/port_slack_compare.py``; C11's in ``release_1_2/port_slack_shift.txt``).
+   * - Z6
+     - The global router holds a clock net to M5 and above only where none of its loads is a register clock pin,
+       and a partition's ``clk`` counts as one, so each column net (one buffer to two partitions 55 um above and
+       below) had the signal layers: on C8 they ran on M3 for half or all their length, the pins spread over
+       23.9 ps at SS and the flat skew rose to 91.2 ps. And the router's own detours and neighbours leave the east
+       branches late even when every net keeps its layers (C9: column 3 18 ps after column 0).
+     - high
+     - A pin buffer beside each partition's ``clk`` as the branch's last stage, so the run across the spine has
+       only buffers as loads; and on the routed top, before its repair stage, each earlier group's pin buffers (then
+       its shared cells if need be) slowed by flavour swaps to the latest group (``column_balance.tcl``). Slowing
+       the shared cells first moved the group's own registers against the ports' budgets and failed the repair
+       stage (C10).
+     - C9: every run across the spine on M5, each column's two pins within 0.2 ps (column 3: 3.8). C11:
+       ``5_column_balance.rpt``, 10 swaps on pin buffers, the eight pins within 4.8 ps at SS and 8.4 ps at FF on
+       the routed top. Flat skew at SS 91.2 ps on C8, 68.9 ps on C11 (``make flat-timing``).
 
 Model findings
 --------------

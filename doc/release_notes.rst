@@ -4,9 +4,55 @@ Chaiya-TFP release notes
 Each release of Chaiya-TFP is the block ``tfp_cluster`` with its eight copies of the hardened partition
 ``tfp_partition``, built in ASAP7 at 900 MHz from one commit of this repository by ``make signoff`` and judged by
 the machine's ``signoff`` command with ``--release``. Release 1.1 is the current release; release 1.0 stays
-buildable from its own commit. The builds' records are the run records "Release 1.1: the clean build" and "Release
+buildable from its own commit, and release 1.2 is in development. The builds' records are the run records "Release 1.1: the clean build" and "Release
 1.0: the clean build"; these notes say what each hand-off holds, where its figures come from, how to rebuild it,
 and what is known to be short of the specification or was not run.
+
+Release 1.2 (in development)
+----------------------------
+
+Release 1.2 recovers the hold cells that release 1.1 spends on scan paths between clock leaves. It is not cut: its
+clean release build has not run, and release 1.1 stays the release until it has.
+
+What changes
+~~~~~~~~~~~~
+
+Against release 1.1 (b9d760b) the RTL, the constraints, the testbench, the interface and the list of views are
+unchanged. The flow changes in four places (design review, section Release 1.2: hold-cell recovery, Z1 to Z6):
+
+* Both levels stitch their scan chains again by clock leaf right after the tree, before the first hold repair
+  (``flow/common/restitch.tcl``). Each chain keeps its ``scan_in`` and ``scan_out`` bit, its stagger group and its
+  length, so ``doc/scan_chains.rst`` and the tester's view of the chains are unchanged.
+* The partition repairs the paths from its scan inputs to a hold margin of 25 ps at global route.
+* At the top, each branch of the core clock ends in a pin buffer beside each partition's ``clk`` pin, so that the
+  110 um run across the spine keeps to the clock layers (M5 and above).
+* At the top, the groups are matched at their partitions' clock pins on the routed top, before the repair stage, by
+  SLVT to LVT or RVT swaps of the pin buffers (``flow/cluster/column_balance.tcl``).
+
+Status
+~~~~~~
+
+The development build (the partition P7 and the top C11, run records "Hold-cell recovery: the restitched partition
+(P7) and top (C8)" and "Release 1.2: hold-cell recovery against release 1.1") gives SIGNOFF PASS in whole ``--record``
+runs of all four configurations, and each part of ``make checks`` passes when run on its own. The main figures
+against release 1.1 (in brackets): hold cells 0.98% of the cell area over both levels (5.45%), partition 0.91%
+(5.71%), top 1.36% (3.75%); Q to SI hold cells 182 a partition (1,922) and 78 at the top (1,062); placed cells over
+both levels 209,099 (224,100); flat core clock skew 68.9 ps at SS (62.9) and 60.3 ps at FF (43.9); insertion 491.0
+ps at SS (480.4); top setup ``func`` +76.0 ps at SS (+51.4), hold +5.3 ps at FF (+5.0); partition setup +6.9 ps
+(+14.6), hold +4.5 ps (+1.7); the partition's macro lead 32.9 ps (29.0), least macro input hold 10.2 ps; stagger
+gaps at least 522.5 ps at SS (525.6); the tester bands' least spare 81.5 ps (71.1); power 324.44 mW in ``func``
+(324.64) and 145.57 mW in ``shift`` (146.12).
+
+Known limits, so far
+~~~~~~~~~~~~~~~~~~~~
+
+* Flat skew at FF rises to 60.3 ps (release 1.1: 43.9), since the flavour swaps that match the groups at SS scale
+  less at FF; at SS it is 68.9 ps against 62.9. The partition's own spread is 63.9 ps at SS (54.3): its macro lead
+  stops at 32.9 ps, where one more swap would take a macro input under the 10 ps hold margin.
+* The scan path is longer: 15,773 um a partition by location (9,658) and 17,935 um at the top (14,983); routed wire
+  grows by 3.1% in the partition and 1.0% at the top.
+* Each scan port's ``shift`` slack moves against release 1.1: the least setup over the ports is 264.9 ps at SS
+  (281.9), and single ports lose up to 181.8 ps; none is near zero.
 
 Release 1.1
 -----------

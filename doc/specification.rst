@@ -531,18 +531,30 @@ Above the quarter trees the top's clock is built by script (``flow/cluster/cts.t
 * Trunk. ``clk`` enters at the centre of the south edge and runs up the middle channel through two ``BUFx12f``
   buffers at a third and two thirds of the way to the clock control at the centre of the spine.
 * Roots. The test multiplexer, the capture gates and the group multiplexers stand together at the centre. Each group
-  multiplexer drives one ``BUFx12f`` root buffer. Every cell on the functional path from ``clk`` to the column points
-  is SLVT. The RTL instantiates these cells in RVT, and the flow swaps them.
+  multiplexer drives one ``BUFx12f`` root buffer. Every cell on the functional path from ``clk`` to the partitions'
+  pins is SLVT when the tree is built; the column balance below may slow pin buffers and branch cells afterwards. The RTL instantiates these cells in RVT, and the flow swaps them.
 * Branches. Each group's branch runs along the spine's centre line from the root to its half node, midway between
   columns 0 and 1 or between columns 2 and 3, and on to its column point, the centre of its column. Every branch is
-  246.5 um long and carries three ``BUFx12f`` stages at equal fractions of its length, the last of them at the column
-  point. No branch holds a delay cell. Clock nets are routed on M5 and above, so every branch runs on M6.
-* Column points. The column buffer drives only the two partitions' ``clk`` pins, which lie at the centre of their
-  port edges 55.5 um above and below it, so that the four column nets carry the same loads. A spine buffer beside
-  it, on the same branch end, drives the rest of the column: the head of its quarter tree, the late clock gates and,
-  in column 1, the APB domain's test clock. Column 2 has no register in the spine, and its spine buffer is unloaded,
-  so that every branch end carries the same two buffers. The tree builder builds only the quarter trees and the APB
-  domain's tree.
+  246.5 um long and carries two ``BUFx12f`` stages at a third and two thirds of its length. No branch holds a delay
+  cell. Clock nets whose loads are all buffers are routed on M5 and above, so every branch runs on M6 and every run
+  across the spine on M5.
+* Column points. The branch's last stage is a pin buffer (``clkbuf_pin_N``) beside each of the column's two
+  partitions' ``clk`` pins, which lie at the centre of their port edges 55.5 um above and below the column point, so
+  that each pin buffer drives only its partition over about a micron. The global router keeps a net to the clock
+  layers only where none of its loads is a register clock pin, and a partition's ``clk`` counts as one: with a
+  single column buffer at the column point, the run across the spine was such a net and could take M3. A spine
+  buffer at the column point, on the same branch end, drives the rest of the column: the head of its quarter tree,
+  the late clock gates and, in column 1, the APB domain's test clock. Column 2 has no register in the spine, and its
+  spine buffer is unloaded, so that every branch end carries the same three buffers. The tree builder builds only
+  the quarter trees and the APB domain's tree.
+* Column balance. The router decides the branches' own routes and neighbours, so the groups are matched again on the
+  routed top, before its repair stage, with the routes' extracted parasitics (``flow/cluster/column_balance.tcl``):
+  each earlier group's two pin buffers together, and then if need be its root and branch buffers one at a time, are
+  slowed from SLVT to LVT or RVT, each step the one that brings the mean of its two partition pins nearest the
+  latest group's at SS, until it lies within 1.5 ps of it (``CLUSTER_COLUMN_BALANCE_PS``) or no step comes nearer.
+  The pin buffers come first because they move the partitions alone: the shared cells also move the group's quarter,
+  and with it the registers behind the input ports, whose budgets are set at the mean register arrival. Only the
+  cells' masters change, not their places or wires (``5_column_balance.rpt``).
 * Quarters. Each set of registers behind one head, the quarter tree's own registers or one clock gate, is brought
   into the partitions' window, the mean partition pin arrival plus 188 ps at SS (the partitions' mean register
   insertion measured by flat timing). An early set gets delay cells in front of its head. A late clock gate takes
@@ -955,8 +967,10 @@ Planned and measured sizes
 
 The first plan estimated about 27,000 cells a partition and 17,000 at the top, about 233,000 placed cells over both
 levels. The planned sizes are now the measured ones, since the design is at its largest context count and nothing is
-padded or cut to meet an estimate: about 22,600 cells a partition and 25,000 at the top, about 224,000 placed cells
-over both levels (4% under the first estimate). The ceilings stay. The measured figures come from the flow's
+padded or cut to meet an estimate: about 22,600 cells a partition and 25,000 at the top. Placed cells over both
+levels were about 224,000 in release 1.1 and are about 209,000 from release 1.2 on (10% under the first estimate),
+since the chains stitched again by clock leaf after the tree need about 15,000 fewer hold cells; nothing is padded
+to keep the old figure. The ceilings stay. The measured figures come from the flow's
 synthesis at SS, the placement run P2 of the partition and the final databases of the release build (the run
 records give the reports; "Chaiya-TFP release notes" give the release builds' own).
 
@@ -974,15 +988,16 @@ records give the reports; "Chaiya-TFP release notes" give the release builds' ow
      - 24,907 synthesized with the partitions as black boxes, 3,736 of them flops (six of them in the reset
        synchronizers, without scan)
    * - placed cells over both levels
-     - about 224,000 (233,000)
-     - 224,100 on the release 1.1 build's final databases (eight partitions of 24,335 and the top's 29,420), without
-       fill, tap and decap cells, 4% under the first estimate (release 1.0: 223,793, the top's 29,113)
+     - about 209,000 from release 1.2 (224,000 for release 1.1; 233,000)
+     - 209,099 on the release 1.2 development build's final databases (eight partitions of 22,603 and the top's
+       28,275), without fill, tap and decap cells, 10% under the first estimate; release 1.1's build 224,100 (eight
+       of 24,335 and the top's 29,420), release 1.0's 223,793
    * - partition cell area
      - 3,200 um2
      - 3,212 um2 placed, without macros and taps
    * - partition hold buffers
-     - under 8% of cell area (460 um2 reserved)
-     - 209.0 um2, 5.71% of cell area, routed (P4)
+     - under 8% of cell area (460 um2 reserved); under 2% from release 1.2
+     - 31.8 um2, 0.91% of cell area, routed (P7; release 1.1: 209.0 um2, 5.71%)
    * - partition scan flops and chains
      - set at the first scan insertion
      - 3,903 scan flops in 19 chains of 205 and 206

@@ -275,3 +275,39 @@ macros, taps and fill.
      - 0
      - 4,059
      - ``hold_recovery_1.rst``
+   * - C9
+     - cluster
+     - 47aed1b
+     - C8's placement from the tree stage, a pin buffer at each partition clock pin; every run across the spine
+       on M5, but columns 2 and 3 9 and 18 ps late once routed; stopped after the last stage
+     - (not run)
+     - --
+     - --
+     - 0
+     - 0
+     - --
+     - ``hold_recovery_1.rst``
+   * - C10
+     - cluster
+     - 8629dc4
+     - C9's route, groups matched by flavour swaps on their shared clock cells; the repair stage's check failed
+       (``func`` setup -17.8 ps, hold -4.3 ps at input ports)
+     - -17.8
+     - --
+     - -4.3
+     - 0
+     - --
+     - --
+     - ``hold_recovery_1.rst``
+   * - C11
+     - cluster
+     - e4d572b
+     - C9's route, the pin buffers swapped first; to GDS and views; both configurations SIGNOFF PASS in whole
+       ``--record`` runs; hold cells 1.36%; flat skew 68.9 ps at SS
+     - +76.0
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 4,032
+     - ``hold_recovery_1.rst``, ``release_1_2.rst``

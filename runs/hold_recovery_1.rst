@@ -207,7 +207,122 @@ earlier than release 1.1's), which explains about 10 ps of the 28.3 ps; the rest
 
 The pins spread over 23.9 ps at SS against 6.2 ps: columns 2 and 3 (partitions 4 to 7) come 8 to 19 ps later than
 release 1.1's, and partition 2 3 ps earlier, so the latest register (in ``u_partition_7``) and the earliest SRAM
-(in ``u_partition_2``) sit at the two ends. Why the columns no longer match on C8 (their loads, the placement on
-P7's views, or the tree stage's delay cells) has not been read yet. Until it is read and mended, release 1.2 is not cut: its bar on flat skew is not met on C8, and release 1.1 stays the release. Not yet
-run on C8: the chain table's regeneration into ``doc/scan_chains.rst`` (the probe wrote it outside the repository),
-``make checks`` as one command, and the release build.
+(in ``u_partition_2``) sit at the two ends. Section 4 reads the cause and mends it.
+
+4. C9 to C11: the partitions' clock pins on the routed top
+----------------------------------------------------------
+
+The cause, read on C8's databases (``6_1_fill.odb`` and ``5_1_grt.odb``, wire length by layer of each clock
+structure net, against release 1.1's): every column net, from the column buffer at the column point to its two
+partitions' ``clk`` pins 55 um above and below, ran on M5 in release 1.1 (111.0 um of M5 each), but on C8 on M3 for
+half or all of its length (column 0: 107.3 um of M3; columns 1 to 3: 52 to 55 um of M3 and the rest on M5). The
+global route put them there (their guides on M3 already). The global router holds a clock net to the clock layers
+(``set_routing_layers -clock M5-M7`` in ``flow/cluster/grt.tcl``) only where none of its loads is a register clock
+pin (OpenROAD's ``isNonLeafClock``), and the partition view's ``clk`` is one, since the timing model's arcs are
+clocked by it; so the column nets had the signal layers, and release 1.1 found M5 by the router's choice alone.
+The two pins of one column then differed by up to 7.2 ps (partitions 2 and 3), and the east columns came late.
+
+C9 (commit 47aed1b): the top from its tree stage on C8's placement. The branch's last stage becomes a pin buffer
+beside each partition's ``clk`` pin (``clkbuf_pin_N``, about a micron away), so that the run across the spine
+belongs to the branch end's net, whose loads are all buffers; the stage count from the root to the pins is
+unchanged. Tree stage: the partitions' pins 341.7 to 344.4 ps at SS, 63 quarter delay cells (C8: 151), flat skew at
+SS 71.8 ps (``make flat-timing-stage FLAT_STAGE=cts``; C8: 67.4). Routed, every branch end crosses the spine on M5
+(108.5 to 122.2 um of M5 a net). Routed (``6_clock_structure.rpt``, SS, FF):
+
+.. code-block:: text
+
+   u_partition_0/clk  273.3  160.4      u_partition_4/clk  282.2  167.4
+   u_partition_1/clk  273.5  160.5      u_partition_5/clk  282.4  167.5
+   u_partition_2/clk  273.7  160.7      u_partition_6/clk  293.4  176.7
+   u_partition_3/clk  273.7  160.7      u_partition_7/clk  289.6  173.5
+
+The two pins of each column now match (0.2 ps; column 3, 3.8 ps), but column 2 comes 9 ps and column 3 18 ps after
+columns 0 and 1. Read on the routed database: group 3's two branch nets left their lane, ``clkbuf_branch_3_1``'s by
+18 um north over 80 um and ``clkbuf_branch_3_2``'s by 14 um south (their global-route guides already so, though
+the routed M6 is nearly empty there: at most 2 wires a micron of height cross x = 460 and 540 um between y = 160
+and 180 um), and column 2's
+branch, routed as straight as column 1's, is still 3.5 ps slower to its branch end and 5 ps slower to its pins,
+which the denser east spine's neighbours explain. The tree stage cannot foresee either, so the groups are matched
+once routed. C9 stopped after its last stage; its views and sign-off runs did not run.
+
+C10 (commit 8629dc4): C9's route, with a new step at the head of the repair stage,
+``flow/cluster/column_balance.tcl``: with the routes' extracted parasitics it slows each earlier group's cells from
+SLVT to LVT or RVT, a step at a time, until the mean of its two partition pins is within 1.5 ps of the latest
+group's at SS; only masters change, so the wires and their parasitics stand. C10 slowed the root and branch buffers
+(8 swaps, pins within 1.3 ps at SS and 9.0 ps at FF), which moved each group's quarter with its partitions. The
+repair stage then failed its check (FLW-0982): ``func`` hold -4.3 ps at FF from ``time_base[36]`` into group 0's
+``u_ingress``, and setup -17.8 ps at SS where a hold cell that the ``capture`` session put on ``desc_valid`` met
+``u_ingress/u_frame``'s clock gate. The ports' budgets are set at the mean register arrival, so moving a group's
+own registers against it costs the port paths.
+
+C11 (commit e4d572b): C9's route again, the pin buffers first (both of a group together), the shared cells only if
+still short. ``5_column_balance.rpt``:
+
+.. code-block:: text
+
+   target: the latest group's partition pins, 291.5 ps at SS (late); tolerance 1.5 ps
+   group 0: clkbuf_pin_0 and clkbuf_pin_1 to BUFx12f_ASAP7_75t_L, pins 273.4 to 280.8 ps at SS
+   group 0: clkbuf_pin_0 and clkbuf_pin_1 to BUFx12f_ASAP7_75t_R, pins 280.8 to 294.3 ps at SS
+   group 1: clkbuf_pin_2 and clkbuf_pin_3 to BUFx12f_ASAP7_75t_L, pins 273.7 to 281.0 ps at SS
+   group 1: clkbuf_pin_2 and clkbuf_pin_3 to BUFx12f_ASAP7_75t_R, pins 281.0 to 294.0 ps at SS
+   group 2: clkbuf_pin_4 and clkbuf_pin_5 to BUFx12f_ASAP7_75t_L, pins 282.3 to 290.1 ps at SS
+   group means of the partition pins: 10 swaps, spread 4.2 ps at SS and 6.7 ps at FF
+
+The repair stage passed in every mode (its check: ``func`` setup +90.3 ps at SS, hold +5.3 ps at FF; ``capture``
+hold +6.3 ps, ``shift`` +9.1 ps). The routed top's pins (``6_clock_structure.rpt``, SS, FF):
+
+.. code-block:: text
+
+   u_partition_0/clk  294.2  168.3      u_partition_4/clk  290.0  170.0
+   u_partition_1/clk  294.4  168.5      u_partition_5/clk  290.3  170.0
+   u_partition_2/clk  294.1  168.4      u_partition_6/clk  293.4  176.7
+   u_partition_3/clk  294.0  168.3      u_partition_7/clk  289.6  173.5
+
+The pins spread over 4.8 ps at SS (release 1.1: 6.2; C8: 23.9) and 8.4 ps at FF (5.4; 20.1). The top's quarter
+registers did not move (group 0 433.8 to 472.9 ps at SS, group 3 464.2 to 487.0 ps).
+C11 then ran the last stage, the views, the top's two whole runs with ``--record`` one after the other, and the
+parts of ``make checks`` one by one (``four-state``, both scan simulations, ``checks-partition``,
+``checks-cluster``, ``stagger-routed``, ``flat-timing``, ``ir-table``), each exit 0. Stage times: repair stage
+1,730 s, last stage 599 s, views 802 s; ``tfp_cluster`` 2,969 s, ``tfp_cluster_shift`` 3,038 s; flat timing
+1,399 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS tfp_cluster: 30 passed; not applicable: frozen, antenna, faults, record
+   SIGNOFF PASS tfp_cluster_shift: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS hold_buffers_top: 595 hold buffers, 60.7 of 4459.9 um2 of cells, 1.36%, limit under 8%, 48 delay line stages not counted
+   PASS hold_buffers_cluster: 3091 hold buffers, 315.5 of 32321.0 um2 of cells, 0.98%, limit under 8%, 48 delay line stages not counted
+   PASS slvt_top: 7517 of 28275 cells SLVT, 26.59%, limit 32%
+   PASS slvt_cluster: 29277 of 209099 cells SLVT, 14.00%, limit 32%
+   PASS insertion_slow: 491.0 ps at u_partition_1/u_contexts.g_context[11].entry[87]$_SDFF_PP0_/CLK, limit 595 ps, over 35041 sinks (31400 inside partitions, 95 on other clocks left out)
+   PASS skew_slow: 68.9 ps, from 422.0 ps at u_partition_7/g_state_word[0].g_half[1].u_state.u_macro/wclk, limit 100 ps
+   PASS skew_fast: 60.3 ps, from 276.9 ps at u_partition_0/g_state_word[0].g_half[1].u_state.u_macro/wclk, limit 100 ps
+   hold cells: 595, 60.7 um2; by class: q_to_si 78, port_to_si 0, other_si 0, input_port 138, from_partition 1,
+     to_partition 0, output_port 0, top 378
+
+The flat core clock skew at SS is 68.9 ps, under release 1.1's 80 ps bar (release 1.1: 62.9 ps; C8: 91.2 ps). The
+earliest pin is a partition's SRAM clock at 422.0 ps and the latest a partition register at 491.0 ps; the
+partition's own spread (63.9 ps against release 1.1's 54.3, section 2) is most of it. At FF the skew is 60.3 ps
+(release 1.1: 43.9; C8: 65.8), since the flavour swaps that match the groups at SS scale less at FF (the pins 8.4 ps
+apart there). The top's sign-off setup in ``func`` is +76.0 ps at SS (C8: +68.3; release 1.1: +51.4) and hold
++5.3 ps at FF; flat ``func`` setup +19.8 ps at SS inside a partition, flat hold +5.3 ps (``func``), +8.4 ps
+(``capture``), +9.0 ps (``shift``) at FF. The restitch at C9's tree stage (``release_1_2/cluster_restitch.rpt``): joins
+2,228 to 341, 151 with the capture later, worst lag 17.6 ps at FF, scan path 17,935 um by location. The top's hold
+cells are 595 (C8: 740; release 1.1: 1,677), its Q to SI cells 78 (-92.7% against release 1.1), its placed cells
+28,275 (C8: 28,523), so 209,099 over both levels. Stagger gaps at least 522.5 ps at SS and 578.0 ps at FF; the
+tester bands' least spare 81.5 ps (group 3 at SS); each scan port's ``shift`` slack against release 1.1 in
+``release_1_2/port_slack_shift.txt`` (least setup 264.9 ps at SS against 281.9, largest loss on one port 181.8 ps,
+none near zero). ``doc/scan_chains.rst``, regenerated from C11's ``5_1_grt.odb``, is unchanged. The comparison of
+every target with release 1.1 is ``release_1_2.rst``.
+
+``column_balance.tcl`` stops with FLW-1151 when a group's partition pins have no arrival. ``make
+cluster-balance-damage`` (``scripts/column_balance_damage.tcl``) takes ``u_partition_0``'s ``clk`` off its pin
+buffer's net in a copy of C11's routed database and runs the balance on it, which must stop with that error
+(``release_1_2/balance_damage.rpt``):
+
+.. code-block:: text
+
+   damage: u_partition_0/clk taken off clkbuf_pin_0_out
+   [ERROR FLW-1151] column balance: no arrival at both partition clock pins of group 0
+
+Not run on C11: ``make checks`` as one command, and the clean release build.

@@ -29,14 +29,21 @@ protects is (least macro input hold 10.2 ps at FF, no hold cell on a macro input
 took 8 `func` hold cells and keeps X1's weakness; most of the top's hold cells sit on scan paths between clock
 leaves (X3). `signoff/pending` holds only the early run's two rows, each with its reason.
 
-**Release 1.2 is in development and not cut.** From commit 7831ccd the flow stitches the scan chains again by
-clock leaf after each level's tree (`flow/common/restitch.tcl`), and from 077e824 the partition repairs the paths
-from its scan inputs to a hold margin of 25 ps. The development builds P7 (partition) and C8 (top) give SIGNOFF PASS
-in whole runs of all four configurations, which renewed `runs/signoff.csv`; hold cells fall from 5.45% to 1.02% of
-the cell area over both levels (top 1.68%, partition 0.91%) and placed cells from 224,100 to 209,347. But C8's flat
-core clock skew at SS is 91.2 ps, over the 80 ps that release 1.1 met (62.9 ps), so release 1.1 stays the release
-until that is mended and a clean release build has run (`runs/hold_recovery_1.rst`). Since `runs/signoff.csv` now
-holds P7's and C8's figures, release 1.1 is rebuilt and judged from its own commit b9d760b, whose file is its own.
+**Release 1.2 is in development and not cut: its clean release build has not run.** From commit 7831ccd the flow
+stitches the scan chains again by clock leaf after each level's tree (`flow/common/restitch.tcl`), from 077e824 the
+partition repairs the paths from its scan inputs to a hold margin of 25 ps, from 47aed1b a pin buffer beside each
+partition's clock pin ends each branch of the top's clock, and from e4d572b the top's groups are matched at their
+partitions' clock pins by flavour swaps on the routed top (`flow/cluster/column_balance.tcl`). The development build,
+the partition P7 and the top C11, gives SIGNOFF PASS in whole `--record` runs of all four configurations, which
+renewed `runs/signoff.csv`, and each part of `make checks` passes when run on its own. Against release 1.1
+(`runs/release_1_2.rst`, every target): hold cells 5.45% to 0.98% of the cell area over both levels (partition
+5.71% to 0.91%, top 3.75% to 1.36%), Q to SI hold cells down 90.5% in the partition and 92.7% at the top, placed
+cells 224,100 to 209,099; flat core clock skew 68.9 ps at SS (62.9; bar 80) and 60.3 ps at FF (43.9), insertion
+491.0 ps at SS; top setup `func` +76.0 ps at SS (+51.4), hold +5.3 ps at FF; stagger gaps at least 522.5 ps; the
+tester bands' least spare 81.5 ps (71.1). The first top on the restitched partition, C8, had a flat skew of 91.2 ps,
+since its column nets ran on M3 (the record `runs/hold_recovery_1.rst`, section 4). Until release 1.2's clean build
+has run, release 1.1 stays the release; since `runs/signoff.csv` now holds the development build's figures, release
+1.1 is rebuilt and judged from its own commit b9d760b, whose file is its own.
 
 **Release 1.0 is commit 9f03f39, and stays buildable as it is.** **Its clean build gives SIGNOFF PASS in the `--release` runs of all four configurations and `make checks` passes: release 1.0 is signed off.** Its RTL, constraints and flow are C6's (`runs/closure_c6.rst`); the
 commit only split `make signoff`'s sign-off runs into stages of their own. The commits after it up to f820a4a changed
@@ -130,11 +137,12 @@ for the Murphi models. The ASAP7 platform of OpenROAD-flow-scripts is used as in
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make partition-place`, `make cluster-place` | synthesis, floorplan and placement of each level |
 | `make partition-final partition-views` | the partition's clock tree, routing, last stage, GDS and its views, one corner a session |
-| `make cluster-cts cluster-grt cluster-route cluster-eco cluster-final` | the top's stages after placement, each from the one before; `cluster-route-probe` runs the router's first passes on the global route and sorts its markers |
+| `make cluster-cts cluster-grt cluster-route cluster-eco cluster-final` | the top's stages after placement, each from the one before (`cluster-eco` first matches the groups' partition clock pins by flavour swaps, then repairs hold in each mode); `cluster-route-probe` runs the router's first passes on the global route and sorts its markers |
 | `make cluster-ir-early` | the top's power and static IR on its placed database, and the bump sources that its sign-off reads (`signoff/tfp_cluster_bumps.toml`, compared under `[[rebuilt]]`) |
 | `make views` | the hand-off views of both levels from their routed databases (`build/views/`), checked by `scripts/check_views.sh` |
 | `make checks` | the project's own checks (`scripts/checks.mk`): `four-state`, `scan-sim-partition`, `scan-sim-cluster`, `checks-partition`, `checks-cluster`, `flat-timing`, `stagger-routed`, `ir-table` |
 | `make partition-scan-leaves`, `make cluster-scan-leaves` | not a stage: each level's scan chains against its clock leaves, the joins between leaves and the hold cells by class, with the ports' paths apart (`scripts/scan_leaves.tcl`); `LEAVES_ODB` or `CLUSTER_LEAVES_ODB` names the database, and with an SDC it reads the Q to SI hold slack before repair |
+| `make cluster-balance-damage` | not a stage: the top's column balance (`flow/cluster/column_balance.tcl`) on a copy of the routed top with one partition's `clk` taken off its net, which must stop it with FLW-1151 |
 | `make partition-restitch-damage` | not a stage: the restitch stage (`flow/common/restitch.tcl`) on three damaged copies of the partition's tree-stage database, each of which must stop it with its own error |
 | `make ir-doc` | the IR table of `doc/ir_drop.rst` and the top's IR maps from the full runs under `build/signoff` |
 | `make signoff` | both levels from a clean checkout to GDS, the views, the full `signoff run` of each level and shift variant (stages `signoff-tfp_partition`, `signoff-tfp_partition_shift`, `signoff-tfp_cluster`, `signoff-tfp_cluster_shift`), and `make checks` (stage `signoff-checks`); it runs outside CI. Each stage's wall time goes to `build/signoff_times.log`, and `SIGNOFF_FROM=stage` resumes a cut-off run at that stage from what `build/` holds |

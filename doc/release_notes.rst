@@ -11,8 +11,9 @@ and what is known to be short of the specification or was not run.
 Release 1.2 (in development)
 ----------------------------
 
-Release 1.2 recovers the hold cells that release 1.1 spends on scan paths between clock leaves. It is not cut: its
-clean release build has not run, and release 1.1 stays the release until it has.
+Release 1.2 recovers the hold cells that release 1.1 spends on scan paths between clock leaves. Its release commit
+is ee15fdd. It is not cut: the clean release build of that commit has not finished, and release 1.1 stays the
+release until it has passed.
 
 What changes
 ~~~~~~~~~~~~

@@ -282,7 +282,9 @@ The restitch's failures, each shown once on a damaged copy of the partition's tr
 4. The release build
 --------------------
 
-Not run yet. The release commit is to be built by ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone placed
-where the locked files are beside it, with ``build/`` a new empty folder, and compared file by file with the
-development build (``scripts/compare_builds.sh``). The partition's stages up to placement and the top's placement
+Not finished. The release commit is ee15fdd, which renews ``runs/signoff.csv`` from P7's and C11's whole runs; CI
+(``.ci/run`` on a clean clone with an empty HOME) passed on it in 732 s. Later commits change documents and run
+records only, unless the README names another release commit. The build, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean clone of ee15fdd placed where the locked files are beside it, with ``build/`` a new empty folder, has
+started; it is to be compared file by file with the development build (``scripts/compare_builds.sh``). The partition's stages up to placement and the top's placement
 are expected to repeat release 1.1's and C8's; the whole build took 5 hours 16 minutes for release 1.1.

@@ -29,7 +29,7 @@ protects is (least macro input hold 10.2 ps at FF, no hold cell on a macro input
 took 8 `func` hold cells and keeps X1's weakness; most of the top's hold cells sit on scan paths between clock
 leaves (X3). `signoff/pending` holds only the early run's two rows, each with its reason.
 
-**Release 1.2 is in development and not cut: its clean release build has not run.** From commit 7831ccd the flow
+**Release 1.2 is in development and not cut: its release commit is ee15fdd, whose clean release build has not finished.** From commit 7831ccd the flow
 stitches the scan chains again by clock leaf after each level's tree (`flow/common/restitch.tcl`), from 077e824 the
 partition repairs the paths from its scan inputs to a hold margin of 25 ps, from 47aed1b a pin buffer beside each
 partition's clock pin ends each branch of the top's clock, and from e4d572b the top's groups are matched at their

@@ -286,5 +286,19 @@ Not finished. The release commit is ee15fdd, which renews ``runs/signoff.csv`` f
 (``.ci/run`` on a clean clone with an empty HOME) passed on it in 732 s. Later commits change documents and run
 records only, unless the README names another release commit. The build, ``make signoff SIGNOFF_FLAGS=--release``
 from a clean clone of ee15fdd placed where the locked files are beside it, with ``build/`` a new empty folder, has
-started; it is to be compared file by file with the development build (``scripts/compare_builds.sh``). The partition's stages up to placement and the top's placement
+started; it is to be compared file by file with the development build (``scripts/compare_builds.sh``).
+
+So far, from an empty ``build/`` (``build/signoff_times.log``): ``partition-final`` 2,550 s, ``partition-views``
+96 s, ``cluster-place`` 794 s, ``cluster-ir-early`` 436 s, ``cluster-cts`` 624 s, ``cluster-grt`` 1,082 s, each exit
+0; ``cluster-route`` running. The partition's ``3_place.odb``, ``4_cts.odb``, ``6_eco.odb`` and ``6_final.odb`` and
+the top's ``3_place.odb``, ``4_cts.odb`` and ``5_1_grt.odb`` equal P7's and C11's byte for byte (SHA-1). The
+partition's two release runs, beside the top's stages as in release 1.1 (``make signoff-tfp_partition JOBS=3
+SIGNOFF_FLAGS=--release`` and the same for ``tfp_partition_shift``, with the locked files beside the clone):
+
+.. code-block:: text
+
+   SIGNOFF PASS tfp_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tfp_partition_shift: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's stages from ``cluster-route`` on, its two release runs and ``make checks`` have not finished. The partition's stages up to placement and the top's placement
 are expected to repeat release 1.1's and C8's; the whole build took 5 hours 16 minutes for release 1.1.

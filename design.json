@@ -76,7 +76,8 @@
       "+test=table +pclk_ns=2.7",
       "+test=management",
       "+test=resets",
-      "+test=shift"
+      "+test=shift",
+      "+test=status"
     ]
   },
   "spec": "doc/specification.rst",

@@ -59,7 +59,8 @@
       "+test=table +pclk_ns=2.7",
       "+test=management",
       "+test=resets",
-      "+test=shift"
+      "+test=shift",
+      "+test=status"
     ],
     "instance": "dut.u_partition_0"
   },

@@ -12,8 +12,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from tfp_model import (  # noqa: E402
     ADDR_CONTROL, ADDR_DESCRIPTOR_COUNT, ADDR_HASH_SEED, ADDR_ID, ADDR_STATUS, ADDR_UNKNOWN_COUNT,
     ADDR_VERDICT_COUNT, MASK16, MASK32, OVERFLOW_ENTRIES, PARTITIONS, SETS, WAYS, WORD_COUNTER, WORD_METER,
-    WORD_PARAMETER, WORD_RECOVERY, WORD_WAY, Cluster, bits, make_descriptor, overflow_address, pack_meter,
-    pack_parameters, pack_way, parse_parameters, parse_verdict, stream_address,
+    WORD_PARAMETER, WORD_RECOVERY, WORD_WAY, Cluster, bits, in_flight_by_edge, make_descriptor, overflow_address,
+    pack_meter, pack_parameters, pack_way, parse_parameters, parse_verdict, stream_address,
     stream_hash, stream_key,
 )
 
@@ -1966,8 +1966,55 @@ def case_shift(directory):
     return case
 
 
+def case_status(directory):
+    case = Case("status", "frames in flight read while descriptors and verdicts move every cycle", 11)
+    rng = case.random
+    case.apb_write(ADDR_HASH_SEED, 0x2D5B)
+    case.apb_write(ADDR_CONTROL, 1)
+    case.wait_apb()
+    streams = spread_streams(case, 2, lambda: metered(rng, recovery_parameters(rng, reset_timeout=2047)))
+    case.sync()
+    case.apb_read(ADDR_STATUS)
+    check_totals(case)
+    case.sync()
+
+    # one descriptor a cycle, the partitions in turn, so that none holds a frame back
+    case.op(VERDICT_READY, READY_HIGH)
+    for stream in streams:
+        stream.sequence = rng.randrange(65536)
+    first = len(case.descriptors)
+    burst, settled, finished = 1600, 64, 1400
+    for n in range(burst):
+        stream = streams[2 * (n % PARTITIONS) + (n // PARTITIONS) % 2]
+        stream.sequence += 1
+        case.stream_frame(stream, stream.sequence, length=rng.choice((64, 128, 512, 1500)),
+                          time=case.time + rng.randrange(3), guard=False)
+    case.op(MARK_START, 1)
+    case.release()
+
+    # every read lies between the settled descriptor and the finished one, so it can see only the counts
+    # that the model gives for the edges in between
+    gaps = [gap for _, _, gap, _ in case.descriptors[first:]]
+    counts = sorted({count for taken, count in in_flight_by_edge(gaps) if settled - 1 <= taken <= finished})
+    assert len(counts) == 1, "frames in flight move within the read window: %s" % counts
+    case.op(WAIT_ACCEPTED, b=first + settled)
+    for _ in range(8):
+        case.apb_read(ADDR_STATUS, in_flight=counts[0], guard=False)
+    case.wait_apb()
+    case.op(CHECK_PENDING, b=first + finished)
+    case.wait_accepted()
+    case.op(MARK_END, 5)
+    case.sync()
+
+    check_counters(case, streams)
+    check_totals(case)
+    case.sync()
+    case.write(directory)
+    return case
+
+
 CASES = [case_workload, case_latency, case_same_stream, case_recovery, case_time, case_meter, case_table,
-         case_management, case_resets, case_shift]
+         case_management, case_resets, case_shift, case_status]
 
 
 def main():

@@ -5,7 +5,9 @@ bucket refill is computed from the full elapsed time. The testbench keeps time_b
 limits so that the design's narrow stamps give the same result.
 """
 
+import bisect
 import copy
+import itertools
 
 ID_VALUE = 0x54465031
 PARTITIONS = 8
@@ -14,6 +16,10 @@ SETS = 64
 WAYS = 4
 OVERFLOW_ENTRIES = 16
 REORDER_ENTRIES = 32
+
+# Edges from the one that takes a descriptor to the one that hands its verdict over, with no contention. The
+# verdict is offered 13 cycles after the take (FIGURE uncontended_latency_cycles) and taken at the next edge.
+VERDICT_EDGES = 14
 
 MASK16 = 0xFFFF
 MASK32 = 0xFFFFFFFF
@@ -169,6 +175,21 @@ def stream_hash(key, seed):
             crc ^= 0x1021
     index = crc & 0x1FF
     return index & 7, index >> 3
+
+
+# frames in flight
+
+def in_flight_by_edge(gaps, latency=VERDICT_EDGES):
+    """(descriptors taken, frames in flight) after each edge of a burst into an idle cluster, with each
+    descriptor offered after its gap of idle cycles, desc_ready and verdict_ready high, and no contention."""
+    taken_edges = list(itertools.accumulate(gap + 1 for gap in gaps))
+    last = taken_edges[-1] + latency if taken_edges else 0
+    counts = []
+    for edge in range(1, last + 1):
+        taken = bisect.bisect_right(taken_edges, edge)
+        handed = bisect.bisect_right(taken_edges, edge - latency)
+        counts.append((taken, taken - handed))
+    return counts
 
 
 class Stream:

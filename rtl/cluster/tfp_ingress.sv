@@ -27,11 +27,12 @@ module tfp_ingress (
   output logic [5:0]   in_flight
 );
 
+  logic        accepting;
   logic        taken;
   logic [5:0]  in_flight_next;
   logic [47:0] selected_mac;
 
-  assign taken = desc_valid & desc_ready;
+  assign taken = desc_valid & accepting;
 
   // credits for 32 frames in flight
   assign in_flight_next = in_flight + {5'd0, taken} - {5'd0, release_pulse};
@@ -39,14 +40,17 @@ module tfp_ingress (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_flight <= '0;
-      desc_ready <= 1'b0;
+      accepting <= 1'b0;
       taken_pulse <= 1'b0;
     end else begin
       in_flight <= in_flight_next;
-      desc_ready <= system_ready & ~skid_valid_next & (in_flight_next < 6'd32);
+      accepting <= system_ready & ~skid_valid_next & (in_flight_next < 6'd32);
       taken_pulse <= taken;
     end
   end
+
+  // a reset closes the port at once, not at the next edge
+  assign desc_ready = accepting & rst_n;
 
   // input register
   assign selected_mac = source_key ? desc_data[107:60] : desc_data[59:12];

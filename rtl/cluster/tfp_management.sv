@@ -52,6 +52,7 @@ module tfp_management (
 
   state_t      state;
   logic        request_seen;
+  logic [5:0]  frames_in_flight;
   logic        abandoned;
   logic [15:0] access_address;
   logic        access_write;
@@ -83,13 +84,17 @@ module tfp_management (
   assign table_read_entry = access_address[5:2];
   assign table_read_word = access_address[1:0];
 
+  // The ingress count drops on verdict_pulse, one edge after the verdict was handed over, so that
+  // verdict is taken off here.
+  assign frames_in_flight = in_flight - {5'd0, verdict_pulse};
+
   always_comb begin
     register_hit = 1'b1;
     register_data = '0;
     case (access_address)
       16'd1:   register_data = {30'd0, source_key, drop_unknown};
       16'd2:   register_data = {16'd0, hash_seed};
-      16'd3:   register_data = {18'd0, in_flight, 7'd0, system_ready};
+      16'd3:   register_data = {18'd0, frames_in_flight, 7'd0, system_ready};
       16'd4:   register_data = descriptor_count;
       16'd5:   register_data = verdict_count;
       16'd6:   register_data = unknown_count;

@@ -35,6 +35,7 @@ module tfp_reorder (
   logic        skid_valid;
   logic [39:0] skid_data;
   logic        output_free;
+  logic        verdict_held;
 
   // entries
   for (genvar e = 0; e < 32; e++) begin : g_entry
@@ -108,11 +109,11 @@ module tfp_reorder (
   end
 
   // verdict output and skid registers
-  assign output_free = ~verdict_valid | verdict_ready;
+  assign output_free = ~verdict_held | verdict_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      verdict_valid <= 1'b0;
+      verdict_held <= 1'b0;
       verdict_data <= '0;
       skid_valid <= 1'b0;
     end else if (skid_valid) begin
@@ -122,15 +123,18 @@ module tfp_reorder (
       end
     end else if (pop) begin
       if (output_free) begin
-        verdict_valid <= 1'b1;
+        verdict_held <= 1'b1;
         verdict_data <= head_verdict;
       end else begin
         skid_valid <= 1'b1;
       end
     end else if (output_free) begin
-      verdict_valid <= 1'b0;
+      verdict_held <= 1'b0;
     end
   end
+
+  // a reset closes the port at once, not at the next edge
+  assign verdict_valid = verdict_held & rst_n;
 
   always_ff @(posedge clk) begin
     if (pop) begin
@@ -144,8 +148,8 @@ module tfp_reorder (
       verdict_pulse <= 1'b0;
       unknown_pulse <= 1'b0;
     end else begin
-      verdict_pulse <= verdict_valid & verdict_ready;
-      unknown_pulse <= verdict_valid & verdict_ready & ~verdict_data[23];
+      verdict_pulse <= verdict_held & verdict_ready;
+      unknown_pulse <= verdict_held & verdict_ready & ~verdict_data[23];
     end
   end
 

@@ -41,6 +41,8 @@ module tfp_partition #(
   operation_t  stage9;
   operation_t  stage10;
   operation_t  stage11;
+  logic        result_held;
+  logic        mgmt_response_held;
   logic        stage12_writes;
   logic        stage12_management;
   logic [7:0]  stage12_slot;
@@ -766,11 +768,13 @@ module tfp_partition #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_valid <= 1'b0;
+      result_held <= 1'b0;
     end else begin
-      result_valid <= stage11.frame;
+      result_held <= stage11.frame;
     end
   end
+
+  assign result_valid = result_held && rst_n;
 
   always_ff @(posedge clk) begin
     result_data <= verdict;
@@ -833,11 +837,17 @@ module tfp_partition #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mgmt_response_valid <= 1'b0;
+      mgmt_response_held <= 1'b0;
     end else begin
-      mgmt_response_valid <= stage12_management;
+      mgmt_response_held <= stage12_management;
     end
   end
+
+  assign mgmt_response_valid = mgmt_response_held && rst_n;
+
+  // a reset closes every handshake output at once, so no transfer completes at an edge inside it
+  assert property (@(posedge clk) !rst_n |-> dispatch_ready !== 1'b1 && mgmt_request_ready !== 1'b1 &&
+    result_valid !== 1'b1 && mgmt_response_valid !== 1'b1);
 
   always_ff @(posedge clk) begin
     if (stage12_management) begin

@@ -80,6 +80,8 @@ module tfp_thread_contexts #(
   assign free_third = lowest(~occupied & ~free_first & ~free_second);
 
   // a management request is older than a visit, and a visit older than a frame, taken on the same edge
+  logic                mgmt_request_open;
+  logic                dispatch_open;
   logic                mgmt_take;
   logic                sweep_take;
   logic                dispatch_take;
@@ -88,8 +90,8 @@ module tfp_thread_contexts #(
   logic [CONTEXTS-1:0] dispatch_target;
   logic [CONTEXTS-1:0] taken;
 
-  assign mgmt_take = mgmt_request_valid && mgmt_request_ready;
-  assign dispatch_take = dispatch_valid && dispatch_ready;
+  assign mgmt_take = mgmt_request_valid && mgmt_request_open;
+  assign dispatch_take = dispatch_valid && dispatch_open;
 
   assign mgmt_target = mgmt_take ? free_first : '0;
   assign sweep_target = !sweep_take ? '0 : mgmt_reserved ? free_second : free_first;
@@ -234,7 +236,7 @@ module tfp_thread_contexts #(
     if (!rst_n) begin
       mgmt_busy <= 1'b0;
       mgmt_wait <= '0;
-      mgmt_request_ready <= 1'b0;
+      mgmt_request_open <= 1'b0;
     end else begin
       mgmt_busy <= mgmt_take || (mgmt_busy && !mgmt_done);
       if (mgmt_take || !mgmt_request_valid) begin
@@ -242,11 +244,11 @@ module tfp_thread_contexts #(
       end else if (!mgmt_wait[4]) begin
         mgmt_wait <= mgmt_wait + 5'd1;
       end
-      mgmt_request_ready <= mgmt_ready_next;
+      mgmt_request_open <= mgmt_ready_next;
     end
   end
 
-  assign mgmt_reserved = mgmt_request_ready;
+  assign mgmt_reserved = mgmt_request_open;
 
   // idle sweep: one visit every 32 cycles, in stream order
   logic [4:0]  sweep_timer;
@@ -319,8 +321,8 @@ module tfp_thread_contexts #(
     logic              sweep_ready;
 
     assign choice_issued = choice[2] ? {free_at_least[CONTEXTS-1:1], 1'b1} : free_at_least;
-    assign dispatch_taken = choice[1] && dispatch_ready;
-    assign mgmt_taken = choice[0] && mgmt_request_ready;
+    assign dispatch_taken = choice[1] && dispatch_open;
+    assign mgmt_taken = choice[0] && mgmt_request_open;
     assign free = ((choice_issued >> sweep_take) >> dispatch_taken) >> mgmt_taken;
 
     // it keeps one context for dispatch until it has waited 16 cycles
@@ -343,10 +345,14 @@ module tfp_thread_contexts #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dispatch_ready <= 1'b0;
+      dispatch_open <= 1'b0;
     end else begin
-      dispatch_ready <= dispatch_ready_next;
+      dispatch_open <= dispatch_ready_next;
     end
   end
+
+  // a reset closes both ports at once, not at the next edge
+  assign dispatch_ready = dispatch_open && rst_n;
+  assign mgmt_request_ready = mgmt_request_open && rst_n;
 
 endmodule

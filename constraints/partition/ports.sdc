@@ -38,8 +38,16 @@ set_input_delay {*}$outside -min 0 [get_ports {mgmt_request_valid mgmt_request_w
 set_output_delay {*}$outside -max $spine_centre_delay [get_ports {mgmt_request_ready mgmt_response_*}]
 set_output_delay {*}$outside -min 0 [get_ports {mgmt_request_ready mgmt_response_*}]
 
-# reset, test controls and scan chains
-set_input_delay {*}$outside -max $spine_centre_delay [get_ports {rst_n test_mode scan_enable scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n test_mode scan_enable scan_in*}]
+# test controls and scan chains
+set_input_delay {*}$outside -max $spine_centre_delay [get_ports {test_mode scan_enable scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_enable scan_in*}]
+
+# The reset also closes dispatch_ready, result_valid and the management handshake outputs through an AND
+# gate, so it runs through the partition into ports whose budgets leave the spine 60% and 45% outside.
+# The reset is allowed 25% from the spine's centre, which leaves about 130 ps inside at SS for that gate
+# and the two port buffers, and the top times the whole path from its reset synchronizer.
+set reset_delay [expr { 0.25 * $period }]
+set_input_delay {*}$outside -max $reset_delay [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_output_delay {*}$outside -max $spine_centre_delay [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -22,12 +22,21 @@ cases:
 model:
 	bash model/murphi/run.sh build/model
 
-bench:
+# The memories' views for power: sign-off adds the specification's fixed power to each instance, so the
+# views' own internal power and leakage are taken out of a run-time copy.
+MACRO_POWER_LIBS = $(addprefix build/macro_libs/,$(addsuffix .lib,fakeram7_64x256 fakeram_256x128 fakeregfile_128x64))
+.PHONY: macro-libs
+macro-libs: $(MACRO_POWER_LIBS)
+build/macro_libs/%.lib: $(ASAP7_PLATFORM)/lib/NLDM/%.lib scripts/macro_power_lib.py
+	mkdir -p build/macro_libs
+	$(PYTHON) scripts/macro_power_lib.py $< $@
+
+bench: macro-libs
 	signoff run signoff/tfp_cluster.toml --only lock,design,bench -j $(JOBS) --out build/ci/cluster_bench
 	signoff run signoff/tfp_partition.toml --only lock,design,bench -j $(JOBS) --out build/ci/partition_bench
 
 # bench, coverage and mutants at both levels
-ci-function:
+ci-function: macro-libs
 	signoff run signoff/tfp_cluster.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/ci/cluster_function
 	signoff run signoff/tfp_partition.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/ci/partition_function
 
@@ -43,10 +52,11 @@ ci-flow:
 
 ci: ci-function ci-flow
 
-# Both levels from a clean checkout to GDS and views, then the full sign-off of each level and its shift
-# variant, each a stage of its own, then the project's own checks. Every sign-off run and the checks are
-# made even when one before them fails, so that one pass lists every miss, and the target fails if any of
-# them did; a stage before them that fails stops the target.
+# Both levels from a clean checkout to GDS and views, each level's full sign-off and its shift variant as
+# soon as its layout is done, then the project's own checks. The partition is signed off before the top
+# starts, since the top's early IR takes the partition's power from that run. Every sign-off run and the
+# checks are made even when one before them fails, so that one pass lists every miss, and the target fails
+# if any of them did; any other stage that fails stops the target.
 # Each stage is a make of its own, which chooses the partition's views and netlist from what build/ holds
 # when it starts; the values chosen here, before the partition is routed, are not passed on to it.
 # cluster-ir-early writes the bump sources from the top's grid, which the top's sign-off compares with the
@@ -55,8 +65,9 @@ ci: ci-function ci-flow
 # SIGNOFF_FROM=stage, which skips the stages before it and takes their results from build/; a cut inside
 # the sign-off runs loses only the run that was cut off.
 SIGNOFF_CONFIGS = tfp_partition tfp_partition_shift tfp_cluster tfp_cluster_shift
-SIGNOFF_STAGES = partition-final partition-views cluster-place cluster-ir-early cluster-cts cluster-grt cluster-route cluster-eco \
-  cluster-final views $(addprefix signoff-,$(SIGNOFF_CONFIGS)) signoff-checks
+SIGNOFF_STAGES = partition-final partition-views signoff-tfp_partition signoff-tfp_partition_shift cluster-place \
+  cluster-ir-early cluster-cts cluster-grt cluster-route cluster-eco cluster-final views signoff-tfp_cluster \
+  signoff-tfp_cluster_shift signoff-checks
 SIGNOFF_FROM ?= $(firstword $(SIGNOFF_STAGES))
 signoff:
 	mkdir -p build
@@ -73,7 +84,7 @@ signoff:
 
 # One sign-off run of a configuration; its log is build/signoff_NAME.log, its reports build/signoff/NAME/.
 .PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) signoff-checks
-$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%: macro-libs
 	mkdir -p build
 	signoff run signoff/$*.toml -j $(JOBS) $(SIGNOFF_FLAGS) > build/signoff_$*.log 2>&1; \
 	status=$$?; tail -n 3 build/signoff_$*.log; exit $$status

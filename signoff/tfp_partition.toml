@@ -1,54 +1,8 @@
-include = "signoff/tfp_partition.limits.toml"
-design = "designs/tfp_partition.json"
+include = ["signoff/tfp_partition.limits.toml", "signoff/tfp_partition_common.toml"]
 
-[files]
-synth = "build/partition/results/1_2_yosys.v"
-odb = "build/partition/results/6_final.odb"
-gds = "build/partition/results/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/partition/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/partition/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/partition/capture.sdc"]
-
-# Every port is registered inside the partition and again at the top. The spine takes 60% of the period
-# between its ends and the farthest column, and 45% from its centre, where management, reset and test come
-# from (the derivation is in the port constraints). The scan modes keep the same shares.
-[[timing.port]]
-name = ["mgmt_*", "rst_n", "test_mode", "scan_*"]
-input_pct = [0, 45]
-output_pct = [0, 45]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-input_pct = [0, 60]
-output_pct = [0, 60]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["sim/fakeram7_64x256.sv"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.sv"]
-
-[[inserted]]
-hold = { scan_enable = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops replace the registers after synthesis and are stitched into chains after placement"
+# functional power: the testbench's workload, with each memory at the specification's figure
+[power]
+mode = "func"
+macro_mw.fakeram7_64x256 = 3.0
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeregfile_128x64 = 2.5

@@ -1,4 +1,4 @@
-include = "signoff/tfp_partition.toml"
+include = ["signoff/tfp_partition.limits.toml", "signoff/tfp_partition_common.toml"]
 
 # shift power: the testbench's shift workload with the macros at their shift figure
 [power]

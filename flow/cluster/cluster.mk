@@ -169,7 +169,11 @@ cluster-final:
 cluster-ir-early:
 	mkdir -p $(CLUSTER_REPORTS)/ir
 	CLUSTER_ODB=$(CLUSTER_PLACED_ODB) $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/power.tcl > $(CLUSTER_REPORTS)/ir/power.log
-	CLUSTER_ODB=$(CLUSTER_PLACED_ODB) $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/ir_early.tcl | tee $(CLUSTER_REPORTS)/ir/early.log
+	partition_mw=$$(test -f build/signoff/tfp_partition/report.json && $(PYTHON) -c \
+	  'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' build/signoff/tfp_partition/report.json); \
+	CLUSTER_ODB=$(CLUSTER_PLACED_ODB) env $${partition_mw:+CLUSTER_PARTITION_MW=$$partition_mw} \
+	  $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/ir_early.tcl | tee $(CLUSTER_REPORTS)/ir/early.log; \
+	test $${PIPESTATUS[0]} -eq 0
 	cp $(CLUSTER_REPORTS)/ir/tfp_cluster_bumps.toml signoff/tfp_cluster_bumps.toml
 
 # Group arrivals in shift mode, on the tree's database with placement parasitics or on the routed one

@@ -13,15 +13,18 @@ source $::env(CLUSTER_PLATFORM)/setRC.tcl
 set_layer_rc -layer M8 -resistance 1.0025E-02 -capacitance 1.47030E-01
 set_layer_rc -layer M9 -resistance 1.0025E-02 -capacitance 1.47030E-01
 
-# Partition load: the macros' power from the plan, and the logic as report_power gave it on the placed
-# partition at TT with every net toggling in one cycle of five (24.4 mW), rounded up for the clock tree
-# that placement has not built yet.
+# Partition load: the power of the partition's own sign-off run where there is one. Without it, the
+# macros' power from the plan and the logic as report_power gave it on the placed partition at TT with
+# every net toggling in one cycle of five (24.4 mW), rounded up for the clock tree that placement has not
+# built yet.
 set sram_mw 3.0
 set regfile_mw 2.5
 set partition_logic_mw 28.0
 set partition_mw [expr {2 * $sram_mw + 6 * $regfile_mw + $partition_logic_mw}]
+set partition_load "2 x $sram_mw + 6 x $regfile_mw macros, $partition_logic_mw logic"
 if {[info exists ::env(CLUSTER_PARTITION_MW)]} {
     set partition_mw $::env(CLUSTER_PARTITION_MW)
+    set partition_load "the partition's sign-off run"
 }
 set partitions {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -48,8 +51,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 foreach name $logic_cells {
     set_pdnsim_inst_power -inst $name -power [expr {$top_mw * 1e-3 / [llength $logic_cells]}]
 }
-puts [format "load: %d partitions at %.1f mW (2 x %.1f + 6 x %.1f macros, %.1f logic), top logic %.1f mW over %d cells" \
-    [llength $partitions] $partition_mw $sram_mw $regfile_mw $partition_logic_mw $top_mw [llength $logic_cells]]
+puts [format "load: %d partitions at %.1f mW (%s), top logic %.1f mW over %d cells" \
+    [llength $partitions] $partition_mw $partition_load $top_mw [llength $logic_cells]]
 
 # Each bump feeds the M9 straps of its rail under its pad, at every node there: the vias down to
 # that rail's M8 straps. The same points become sign-off's power sources.

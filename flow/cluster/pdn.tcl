@@ -27,7 +27,7 @@ set centre [expr {([[$first getBBox] xMin] + [[$first getBBox] xMax]) / 2.0 / $d
 set m7_offset [expr {fmod($centre - 0.344 - $core_x, $m7_pitch)}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.144 -pitch $m7_pitch -offset $m7_offset -extend_to_boundary
 
-# M8 at its widest, four pairs to every 25 um of the bump pattern
+# M8 at its widest, eight pairs to every 50 um bump row
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 1.0 -extend_to_boundary
 
 # Four 2 um M9 straps of one rail stand under every bump column of that rail,
@@ -37,7 +37,7 @@ foreach net {VDD VSS} {
     set column [lindex $bump_x($net) 0]
     foreach strap {-1.5 -0.5 0.5 1.5} {
         set offset [expr {$column - $core_x + 4.4 * $strap}]
-        add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch $bump_pitch -offset $offset -nets $net -extend_to_boundary
+        add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch $rail_pitch -offset $offset -nets $net -extend_to_boundary
     }
 }
 

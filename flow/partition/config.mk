@@ -23,6 +23,9 @@ export PARTITION_UTILIZATION = 0.54
 export PARTITION_ASPECT = 1.5
 export PARTITION_HOLD_BUDGET_UM2 = 460
 export PARTITION_MARGIN_UM = 0.54
+# The outline frozen with the RTL (3:2 at 54%). The sizing from each netlist is reported beside it; a netlist a
+# few um2 smaller would take a row off and break the top's column pitch.
+export PARTITION_DIE_UM = 154.332 102.870
 export PRE_FLOORPLAN_TCL = flow/partition/floorplan.tcl
 export FOOTPRINT_TCL = flow/partition/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/partition/macros.tcl

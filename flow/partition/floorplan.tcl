@@ -1,5 +1,6 @@
-# The outline follows the synthesized netlist: standard cells, the hold-buffer budget and the macros' LEF
-# outlines fill the core to the planned utilization, and the die is a 3:2 rectangle around it.
+# The die is the outline frozen with the RTL. Beside it the sizing from the synthesized netlist is reported:
+# standard cells, the hold-buffer budget and the macros' LEF outlines filling the core to the planned
+# utilization, in a 3:2 rectangle.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -26,6 +27,8 @@ set c [expr { 4.0 * $margin * $margin - $core_area }]
 set height [expr { ($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect) }]
 set height [expr { ceil($height / $row) * $row }]
 set width [expr { round($aspect * $height / $site) * $site }]
+puts "outline: sized from the netlist [format %.3f $width] x [format %.3f $height] um"
+lassign $::env(PARTITION_DIE_UM) width height
 set core_width [expr { $width - 2.0 * $margin }]
 set core_height [expr { $height - 2.0 * $margin }]
 

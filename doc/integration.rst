@@ -222,14 +222,16 @@ Resets and bring-up sequence
 ----------------------------
 
 ``rst_n`` and ``presetn`` are asynchronous and active low. Each is synchronized in its own domain, so either may be
-asserted at any time and released without regard to the clock. A clock must run while a reset is released.
+asserted at any time and released without regard to the clock. Each must be held low for at least one period of
+its own clock (1.111 ns of ``clk`` for ``rst_n``, 10 ns of ``pclk`` for ``presetn``). A clock must run while a
+reset is released.
 
 1. Assert ``rst_n`` and ``presetn`` with both clocks running.
 2. Release them in either order.
 3. After ``rst_n`` is released each partition clears its memories, which takes at most 320 core cycles (356 ns).
-   ``desc_ready`` stays low and ``STATUS.ready`` reads 0 until every partition has finished.
+   ``desc_ready`` stays low until every partition has finished.
 4. An APB access to a core address during the clear waits with ``pready`` low and then completes normally, so
-   software may also start at once and poll ``STATUS.ready``.
+   software can start at once.
 
 Either reset can also be asserted alone while the other domain keeps running. The ports then behave as below.
 
@@ -251,8 +253,8 @@ Either reset can also be asserted alone while the other domain keeps running. Th
        first verdict afterwards belongs to the first descriptor taken after the release.
      - unchanged
    * - ``pready``, ``pslverr``, ``prdata``
-     - While ``rst_n`` is low an access to a core address completes with ``pslverr`` = 1 and reads 0, and ``ID``
-       answers normally. During the memory clear accesses wait as in step 4.
+     - While ``rst_n`` is low an access to a core address completes with ``pslverr`` = 1, reads 0 and has no other
+       effect, and ``ID`` answers normally. During the memory clear accesses wait as in step 4.
      - the pending access is abandoned. The first access after the release completes with its own data.
    * - stream table and core registers
      - cleared, so software configures the block again
@@ -434,41 +436,42 @@ follows a rising edge.
 Power
 -----
 
-Each rail's bumps lie on a 50 um grid over the whole block, about 88 a rail, with the VSS grid offset from the VDD
-grid by 25 um in x and in y. The block's M9 straps run under the bump columns of their own rail and are its supply
-pins. M8 straps cross them, and M7 connects down to the partitions' M6 supply pins. The chip's bumps must be placed
-on this grid over the block, because the block's IR analysis puts a supply source over each bump's pad footprint on
-the M9 straps under it.
+The block takes its supplies from one bump array at 50 um pitch in x and in y, centred on the die with every bump
+centre at least 10 um inside the edge. On the 673.328 by 336.664 um block that is 14 columns by 7 rows, at
+x = 11.664 + 50 i um (i from 0 to 13) and y = 18.332 + 50 j um (j from 0 to 6) from the south-west corner. Columns
+alternate between VDD (even i) and VSS (odd i), and every row carries both rails, so each rail has 49 bumps, no two
+bumps are closer than 50 um, and a rail's columns are 100 um apart. Four 2 um M9 straps of a rail run under each of
+its columns and are the block's supply pins. M8 straps cross them, and M7 connects down to the partitions' M6 supply
+pins. The chip's bumps must be placed on this array over the block, because the block's IR analysis puts a supply
+source over each bump's 16 um pad footprint on the M9 straps under it.
 
 The static IR drop inside the block is held to 3% per rail at 1.25 times its peak functional load (every stream
 recovered and metered at line rate), 0.5% of it in the partitions and 2.5% at the top, and to the same figures on
 the testbench's shift workload. The drop from the supply to the bumps is the chip's own and is not part of this
-budget. For the chip's power budget the block draws 324.6 mW at TT on the sustained workload in ``func`` and
-146.1 mW on the shift workload (release 1.1 runs of ``tfp_cluster`` and ``tfp_cluster_shift``; release 1.0: 324.5 mW
-and 146.1 mW), of which the macros' estimated figures are 168 mW and 12.8 mW. At those loads the static drop in ``func`` is 1.217% of VDD and 1.210% of VSS in the top's grid, and
-1.562% and 1.557% with the partition's own drop added; at 1.25 times the load that is 1.952% and 1.946%, against
-the block's 3%. The chip's drop from its supply to the bumps comes on top and is the chip's to budget. "Chaiya-TFP static IR drop" gives the figures by level and mode.
+budget. "Chaiya-TFP static IR drop" gives the block's power and drop by level and mode.
 
 Software bring-up
 -----------------
 
-1. Wait for ``STATUS.ready``. ``ID`` reads 0x54465031 at any time.
+1. Start after the resets are released. Accesses to core addresses wait for the memory clear, and ``ID`` reads
+   0x54465031 at any time.
 2. Write ``CONTROL`` (``drop_unknown``, ``source_key``) and ``HASH_SEED``. The seed is chosen while the table is
    empty, because changing it moves every stream to another set.
 3. For each stream compute the 9-bit index with the hash of "Chaiya-TFP interface", section Stream identification.
    Bits 2:0 give the partition p and bits 8:3 the set. Find a free way w in the set (bit 31 of word 11, the way's
    valid bit, clear in slot ``{set, w}``). Software normally keeps its own copy of the table and reads nothing.
-4. Write the stream's parameter words (0 to 3) and its state and counter words (4 to 9) at slot ``{set, w}`` of
-   partition p. The state and counter words are written 0, except that a metered stream's meter word (words 6 and 7)
-   gets full buckets (``cbs * 256`` and ``ebs * 256``) and the stamp ``T[25:10]`` of the switch's current time. The
-   memory clear leaves both buckets empty and the stamp at 0, and a meter that keeps that word gets no refill before
-   its first frame while ``T[25:10]`` is 2^15 or more. Then write word 10 of the way and, last, word 11 with the
-   valid bit, so that no frame can find a half-written key.
-5. To enable the meter of a stream that is already in the table, write its meter word in the same way first, then
-   the parameter word that sets ``meter_enable``.
+4. Write the stream's parameter words 0, 2 and 3 and its state and counter words (4 to 9) at slot ``{set, w}`` of
+   partition p, then parameter word 1, which holds ``meter_enable``. The state and counter words are written 0,
+   except that a metered stream's meter word (words 6 and 7) gets full buckets (``cbs * 256`` and ``ebs * 256``) and
+   the stamp ``T[25:10]`` of the switch's current time. The memory clear leaves both buckets empty and the stamp at
+   0, and a meter that keeps that word gets no refill before its first frame while ``T[25:10]`` is 2^15 or more.
+   Then write word 10 of the way and, last, word 11 with the valid bit, so that no frame can find a half-written key.
+5. To enable the meter of a stream that is already in the table, write ``cbs`` and ``ebs`` (parameter words 2 and
+   3) and its meter word in the same way while ``meter_enable`` is 0, then parameter word 1 with ``meter_enable``
+   set. The rules for writing the words of a stream in use are in "Chaiya-TFP interface", section Stream words.
 6. When the set has no free way, use a free overflow entry. Choose a slot in any partition whose way is not valid
-   and reserve it, write that slot's stream words, then ``OVERFLOW_KEY_LOW`` and ``OVERFLOW_KEY_HIGH``, and last
-   ``OVERFLOW_TARGET`` with its valid bit.
+   and reserve it, write that slot's stream words 0 to 9 in the order of step 4, then ``OVERFLOW_KEY_LOW`` and
+   ``OVERFLOW_KEY_HIGH``, and last ``OVERFLOW_TARGET`` with its valid bit.
 7. To remove a stream, clear the valid bit first (word 11, or ``OVERFLOW_TARGET``), then its other words.
 
 An insertion fails when the set has no free way and no overflow entry is free. The key is then not placed, and its
@@ -493,9 +496,9 @@ without layout and with one typical Liberty view. Every figure that rests on the
 * Timing. The SS and FF analyses read the typical view, with the macros' own delays derated by 10% (0.90 early and
   1.10 late) in the partition's SDC at every corner. The derate covers the macros' delays only, so their setup and
   hold requirements are those of the typical view. The block's Liberty views carry these estimates.
-* Power. The IR analysis gives every macro the fixed power of "Chaiya-TFP specification", section Power grid and
-  IR drop, in ``func`` and in ``shift``, in place of the views' own figures, so the block's IR results rest on those
-  figures.
+* Power. The power and IR analysis gives every macro the fixed power of "Chaiya-TFP specification", section Power
+  grid and IR drop, in ``func`` and in ``shift``, as the macro's whole power, with the views' own internal power and
+  leakage taken out. The block's power and IR results rest on those figures.
 * Layout. The GDS holds the macros as empty outlines, so the block's DRC and LVS cannot see inside them. The chip's
   memory layouts replace them and must match the abstracts' pins and obstructions.
 

@@ -29,18 +29,24 @@ Clocks and resets
      - every register of both domains while ``test_mode`` is 1
 
 ``rst_n`` and ``presetn`` are asynchronous, active low, and each is synchronized in its own domain.
-Assertion takes effect at once and release is synchronized.
+Assertion takes effect at once and release is synchronized. Each reset must be held low for at least one period
+of its own clock (``clk`` for ``rst_n``, ``pclk`` for ``presetn``).
 
 A core reset alone (``rst_n``) clears the descriptor path, the partitions, the reorder buffer and the core registers.
-``desc_ready`` and ``verdict_valid`` are low while it lasts. After release each partition clears its memories
-(identification table invalid, parameters, state and counters zero), which takes 320 core cycles at most.
-``desc_ready`` stays low and ``STATUS.ready`` reads 0 until that has finished. An APB access to a core address
-while ``rst_n`` is low completes with ``pslverr`` = 1 and, for a read, ``prdata`` = 0. An access during the memory clear
-after release waits (``pready`` low) and then completes normally.
+``desc_ready`` and ``verdict_valid`` are 0 from the moment ``rst_n`` falls, and so are each partition's
+``dispatch_ready``, ``mgmt_request_ready``, ``result_valid`` and ``mgmt_response_valid``, so no transfer completes at
+a clock edge while the reset is asserted. After release each partition clears its memories
+(identification table invalid, parameters, state and counters zero), which takes 320 core cycles at most, and
+``desc_ready`` stays low until that has finished. Every access to a core address waits for the clear (``pready``
+low) and then completes normally, so a read of ``STATUS`` that completes without ``pslverr`` always shows
+``ready`` = 1. An APB access to a core address while ``rst_n`` is low completes with ``pslverr`` = 1 and, for a read,
+``prdata`` = 0, and has no other effect.
 
 An APB reset alone (``presetn``) abandons a pending access. Traffic on the descriptor and verdict ports is not
-disturbed. A write that was cut by ``presetn`` can take effect or not. The first access after ``presetn`` is released
-completes with its own data.
+disturbed. The first access after ``presetn`` is released completes with its own data.
+
+A write cut by either reset can take effect or not, and if it does, it takes effect before the next access
+completes. A write cut by ``rst_n`` can land after the memory clear.
 
 Test modes
 ----------
@@ -73,6 +79,10 @@ The tester changes ``scan_enable`` only after ``scan_clk`` has been low for a fu
 at 50% duty. No register is clocked by a change of ``scan_enable``. ``rst_n`` and ``presetn`` are held inactive from
 the first shift edge of a load to the last shift edge of its unload. The tester's drive and strobe times for each
 group are given in "Chaiya-TFP integration notes", section Scan and the tester.
+
+Items that are in the pipeline during capture edges read the disabled macros and write back what they read once
+``test_mode`` falls, so the stream words are undefined after a test mode. Functional traffic after a test mode
+needs a core reset first, which clears the memories.
 
 Cluster ports
 -------------
@@ -305,7 +315,7 @@ The meter tick is ``T[25:10]`` (1.024 us). With ``s`` the stored stamp:
 ``cbs`` and ``ebs`` in units of 16 bytes. A red frame, or a yellow one with ``drop_yellow``, is discarded and goes
 no further. With ``meter_enable`` clear the frame is green and the meter word is not changed.
 The memory clear leaves the meter word at 0 (empty buckets, stamp 0), so software writes the meter word, with full
-buckets and the current stamp ``T[25:10]``, when it enables a meter.
+buckets and the current stamp ``T[25:10]``, before it enables a meter.
 
 Sequence recovery
 ~~~~~~~~~~~~~~~~~
@@ -343,12 +353,17 @@ Idle sweep
 ~~~~~~~~~~
 
 Each partition visits its streams in turn, one every 32 cycles, in a slot of its own that is ordered with the frames
-of its streams. A visit at time ``t`` refills a metered stream's buckets exactly as a frame with arrival time ``t`` and
-no length would, and applies step 2 above to a recovery stream. ``t`` is never later than the arrival time of a frame
-that is still on its way to the partition, so a visit changes no verdict.
-Every stream is therefore visited every 8,192 cycles while the partition is not saturated, and at least every 2^20 cycles
-when it is. ``time_base`` must advance by less than 2^24 ns (a quarter of the meter stamp's wrap) between two visits,
-which any real time base at 900 MHz does.
+of its streams. Every stream is therefore visited every 8,192 cycles while the partition is not saturated, and at
+least every 2^20 cycles when it is. A visit at time ``t`` refills a metered stream's buckets exactly as a frame with
+arrival time ``t`` and no length would, and applies step 2 above to a recovery stream. It uses the stream's words as
+they stand when it issues. ``t`` is never later than the arrival time of a frame that is still on its way to the
+partition, so a visit changes no verdict while software leaves the stream's words alone. ``time_base`` must advance
+by less than 2^24 ns (a quarter of the meter stamp's wrap) between two visits, which any real time base at 900 MHz
+does.
+
+A visit between the two writes of a meter word refills the half-written word, and a visit before a change of rate
+refills with the old rate. Either changes the next frame's verdict, and section Stream words gives the rules for
+such writes.
 
 Ordering where requests meet
 ----------------------------
@@ -385,6 +400,8 @@ Registers
 
 Addresses are byte addresses on ``paddr[17:0]``; bits 1:0 are ignored and every access is 32 bits wide.
 Any address not listed completes with ``pslverr`` = 1, has no effect, and reads 0.
+Bits that a register does not list (``CONTROL`` 31:2, ``HASH_SEED`` 31:16, ``STATUS`` 31:14 and 7:1,
+``OVERFLOW_KEY_HIGH`` 31:28, ``OVERFLOW_TARGET`` 30:11) read 0 and ignore writes.
 ``ID`` is in the ``pclk`` domain and answers during a core reset. Every other register is in the core domain.
 
 .. list-table::
@@ -414,7 +431,8 @@ Any address not listed completes with ``pslverr`` = 1, has no effect, and reads 
      - ``STATUS``
      - RO
      - 0
-     - [0] ``ready`` (memories cleared), [13:8] frames in flight (0 to 32)
+     - [0] ``ready`` (memories cleared), [13:8] frames in flight (0 to 32), the descriptors taken less the verdicts
+       handed over when the read is performed
    * - 0x00010
      - ``DESCRIPTOR_COUNT``
      - RO
@@ -424,12 +442,12 @@ Any address not listed completes with ``pslverr`` = 1, has no effect, and reads 
      - ``VERDICT_COUNT``
      - RO
      - 0
-     - verdicts released, mod 2^32
+     - verdicts handed over (``verdict_valid`` and ``verdict_ready`` both 1), mod 2^32
    * - 0x00018
      - ``UNKNOWN_COUNT``
      - RO
      - 0
-     - verdicts with ``hit`` = 0, mod 2^32
+     - verdicts with ``hit`` = 0 handed over, mod 2^32
    * - 0x00100 + 16 i
      - ``OVERFLOW_KEY_LOW`` i (0 to 15)
      - RW
@@ -479,11 +497,19 @@ Stream words
 A write replaces the whole 32-bit word. A management write to a stream word and the frames of that stream are ordered
 as the table above says. Words 12 to 15 of a slot are not mapped.
 
-A 64-bit field that spans two words (``H``, ``Te``, the way's key) is written in two accesses, and a frame between them
-sees one half new. To insert a stream, software writes its parameters and state first, then word 10, then word 11 with
-the valid bit. To remove one it clears the valid bit first. Only ``HASH_SEED[5:0]`` changes which keys share a set,
-so there are 64 distinct groupings. With ``reset_timeout`` = 0 every frame resets recovery, so two copies of one frame
-both pass with ``take_any``.
+A field that spans the two halves of a 64-bit word (``H``, ``Te``, the way's key) is written in two accesses, and a
+frame between them sees one half new. A sweep visit can fall between any two writes (section Idle sweep), so
+software writes a meter word only while ``meter_enable`` is 0 and a recovery word other than 0 only while
+``recovery_mode`` is 0 or 3, and it writes ``cbs`` and ``ebs`` before the word that sets ``meter_enable``. A change
+of ``cir``, ``eir``, ``cbs`` or ``ebs`` while the meter runs applies from the stream's last frame or visit. A
+recovery word written with ``H`` other than 0 must carry a stamp that is not ahead of ``T[36:21]`` of the time base when
+the write is issued. A visit whose time is behind the stamp clears ``H`` by step 2 of section Sequence recovery, and
+the next frame then passes with ``take_any``.
+
+To insert a stream, software writes parameter words 0, 2 and 3 and the state and counter words, then parameter word
+1 (which holds ``meter_enable``), then word 10, and last word 11 with the valid bit. To remove one it clears the valid
+bit first. Only ``HASH_SEED[5:0]`` changes which keys share a set, so there are 64 distinct groupings. With
+``reset_timeout`` = 0 every frame resets recovery, so two copies of one frame both pass with ``take_any``.
 
 Parameter word, 128 bits:
 
@@ -551,7 +577,8 @@ The partition is instantiated eight times with no parameter override. Its ports 
    * - ``time_now``
      - in
      - 27
-     - current time ``T[36:10]``, never later than the arrival of a descriptor still on its way
+     - current time ``T[36:10]``, never later than the arrival of a descriptor still on its way and never earlier
+       than the arrival of one already dispatched
    * - ``dispatch_valid``, ``dispatch_ready``
      - in, out
      - 1

@@ -265,9 +265,33 @@ one port's 37.2 Mpps, about one descriptor in 24 cycles, and the sustained workl
 neither is limited by this.
 
 The number of contexts only limits how long a same-set burst can be held behind a lock without holding back
-dispatch. A lock lasts from the management request's issue until its write lands six cycles later, so a burst of one
-set at one descriptor a cycle puts seven frames in the contexts. Eight or more contexts take it without a stall.
-Four contexts stall dispatch for three cycles for each such lock.
+dispatch. A lock lasts from the management request's issue until its write lands six cycles later, and nothing
+issues in the cycle after the request (section Management requests and locks). The burst's frames fill the contexts
+meanwhile, less the context that the registered ``dispatch_ready`` must see still free and the one kept for a
+pending visit. With frames of one set offered every cycle and one management request to a slot of that set taken
+during the burst, ``dispatch_ready`` is low for these numbers of cycles per lock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CONTEXTS``
+     - No visit in the burst
+     - A sweep visit in the burst
+   * - 4
+     - 5
+     - 6
+   * - 8
+     - 1
+     - 2
+   * - 9
+     - 0
+     - 1
+   * - 10 and 12
+     - 0
+     - 0
+
+With its 12 contexts the partition takes such a burst without a stall. Fewer contexts only shorten the bursts that a
+partition absorbs.
 
 Forwarding
 ~~~~~~~~~~
@@ -459,7 +483,8 @@ is behind the stored stamp (``(t - s) mod 2^16`` of 2^15 or more) it leaves the 
 stream it applies the timer test and clears the history when the timer has expired, and it leaves the timer stamp
 alone. It changes no counter and makes no result. Frames, visits and management requests share the age-ordered
 contexts, so every frame older than the visit is processed before it and every younger one after it. Because refills
-split exactly and the timer test of a later frame would have fired too, a visit changes no verdict.
+split exactly and the timer test of a later frame would have fired too, a visit changes no verdict while software
+leaves the stream's words alone ("Chaiya-TFP interface", section Stream words).
 
 The elapsed time ``d`` is correct while the true elapsed time is below half the stamp's wrap, 2^15 ticks (33.6 ms),
 because values from 2^15 up are read as a frame older than its stamp. Every slot must therefore be visited at least
@@ -472,8 +497,8 @@ expires after at most 2,047 of the 65,536 ticks of its wrap.
 The partition takes its current time from ``time_now`` (``T[36:10]``), which the top drives continuously from a
 register beside the dispatch register. Each cycle it takes the arrival time of the oldest descriptor still in the top's
 stages (dispatch register, skid register and the stages before), or the time-base register when the stages hold no
-descriptor. It is therefore never later than the arrival time of a descriptor still on its way to a partition, and it
-keeps advancing while a partition gets no traffic at all.
+descriptor. It is therefore never later than the arrival time of a descriptor still on its way to a partition and
+never earlier than that of one already dispatched, and it keeps advancing while a partition gets no traffic at all.
 
 Memory clear
 ~~~~~~~~~~~~
@@ -648,9 +673,13 @@ which asserts at once and releases after two clock edges. The core reset synchro
 its output reaches every core register through buffers only. Every other register resets synchronously or has no
 reset. In the test modes the synchronizers are bypassed and the reset pins act directly.
 
-A core reset alone clears the descriptor path, the partitions, the reorder buffer and the core registers.
-``desc_ready``, ``verdict_valid``, ``dispatch_ready`` and ``mgmt_request_ready`` are low while it lasts and during
-the memory clear after it, so no port takes a transfer while the logic behind it is in reset.
+A core reset alone clears the descriptor path, the partitions, the reorder buffer and the core registers. Each
+handshake output, ``desc_ready`` and ``verdict_valid`` at the top and ``dispatch_ready``, ``mgmt_request_ready``,
+``result_valid`` and ``mgmt_response_valid`` at each partition, is its register ANDed with the core reset as the
+logic behind it sees it. That is the core reset synchronizer's output at the top, which asserts at once, and the
+partition's ``rst_n`` input inside a partition. These outputs are therefore 0 from the moment the reset asserts, and
+no transfer completes at an edge while it is asserted. ``desc_ready``, ``dispatch_ready`` and ``mgmt_request_ready``
+stay low during the memory clear after it.
 
 An APB reset alone abandons the pending access and does not disturb traffic. The crossing between ``pclk`` and
 ``clk`` is a four-phase handshake with a one-bit request tag.
@@ -819,9 +848,11 @@ Power grid and IR drop
 
 Partitions have M1 and M2 rails, M5 straps over the macros (which connect to the macros' M4 supply pins) and M6
 straps that are the partition's supply pins. The top connects to them with M7 straps and has wide M8 and M9 straps.
-Each rail's bumps lie on a 50 um grid, about 88 bumps a rail over the die, with VSS offset from VDD by 25 um in x and
-in y. Each bump is modelled as a supply source over its pad footprint on the M9 straps under it, and the M9 straps are
-placed under the bump columns of their own rail.
+The bumps form one array at 50 um pitch in x and in y, centred on the die with every bump centre at least 10 um
+inside the edge. On the 673.328 by 336.664 um die that is 14 columns by 7 rows. Columns alternate between VDD and
+VSS, starting with VDD on the west, and every row carries both rails, so each rail has 49 bumps, no two bumps are
+closer than 50 um, and a rail's columns are 100 um apart. Four 2 um M9 straps of a rail run under each of its
+columns. Each bump is modelled as a supply source over its 16 um pad footprint on the M9 straps under it.
 
 The limit is 3% per rail at 1.25 times the peak functional load (every stream recovered and metered at line rate) and
 3% on the testbench's shift workload. The drops of the two levels add, so the limit is shared as 0.5% in the
@@ -829,9 +860,12 @@ partition and 2.5% at the top, because the top's spreading from the bumps domina
 so at the load itself the limits are 0.4% and 2.0%, which the locked limits state. The shift workload is held to the
 same figures.
 
-For IR analysis each single-port macro draws 3 mW and each two-clock macro 2.5 mW in ``func`` (21 mW a partition,
-168 mW in all), and every macro 0.2 mW in ``shift`` (1.6 mW a partition), in place of the macro views' own figures.
-Each level has a shift variant of its configuration with the shift workload and the shift macro power.
+For IR analysis each single-port macro (``fakeram7_64x256``, ``fakeram_256x128``) draws 3 mW and each two-clock
+macro (``fakeregfile_128x64``) 2.5 mW in ``func`` (21 mW a partition, 168 mW in all), and every macro 0.2 mW in
+``shift`` (1.6 mW a partition). The figure is the macro's whole power. Sign-off adds it to each instance and reads a
+run-time copy of each memory's Liberty view with the view's own internal power and leakage taken out (the kit's
+views give about 2.4 mW for each clock pin at 900 MHz). Each level has a shift variant of its configuration with the
+shift workload and the shift macro power.
 
 Timing budgets
 --------------
@@ -876,40 +910,41 @@ The last column is the period less the outside delay and 3% uncertainty.
 Partition ports
 ~~~~~~~~~~~~~~~
 
-A partition's dispatch, ``time_now``, management and result ports are registered on both sides, so each path is
-a register at the top, the spine wire, and a register in the partition, or the reverse. The planning figures at SS
-are 90 ps clock to output (``SDFHx1``), about 50 ps per 100 um of repeated wire on M6 and M7, a 50 ps offset between
-the top register's clock and the partition's mean arrival, and 30 ps setup. The farthest partition pin is about
-600 um of spine from the dispatch register, and the farthest result pin is as far from the reorder buffer.
+Every partition port is registered inside the partition and again at the top, so each path is a register at the
+top, the spine wire with its repeaters, and the partition's port buffer and register, or the reverse. The share of the
+period outside the partition follows the distance along the spine. Dispatch and ``time_now`` come from the west end
+of the spine and results go to its east end, up to about 500 um from the farthest column, which takes about 60% of
+the period at SS. Management, reset and test signals come from the centre of the spine, at most about 280 um away,
+so they are given 45%. The reset also runs straight through the partition into ``dispatch_ready``, ``result_valid``,
+``mgmt_request_ready`` and ``mgmt_response_valid`` (section Resets), whose budgets leave 60% or 45% outside.
+``rst_n`` is therefore allowed 25%, which leaves about 130 ps at SS (1,111 ps less 25%, less 60%, less 33.3 ps setup
+uncertainty) for the AND gate and the two port buffers inside, and the top times the whole path from its reset
+synchronizer.
 
 .. list-table::
    :header-rows: 1
 
-   * - Path
-     - At the top
-     - In the partition
-   * - dispatch, ``time_now``, management request
-     - 90 + 300 wire + 50 offset = 440 ps
-     - input buffer, entry select and setup, about 140 ps
-   * - result, management response
-     - 300 wire + 100 tag decode and entry select + 30 setup + 50 offset = 480 ps
-     - 90 clock to output and output buffer, about 140 ps
-   * - ``dispatch_ready``
-     - 300 wire + 50 select + 120 enable tree + 30 setup + 50 offset = 550 ps
-     - about 140 ps
+   * - Ports
+     - Outside the partition
+     - In ``func``
+     - Left inside at SS
+   * - ``dispatch_valid``, ``dispatch_data``, ``time_now``, ``dispatch_ready``, ``result_valid``, ``result_data``
+     - 60%
+     - 667 ps
+     - 411 ps
+   * - the management ports (``mgmt_*``), ``test_mode``, ``scan_enable``, ``scan_in``, ``scan_out``
+     - 45%
+     - 500 ps
+     - 578 ps
+   * - ``rst_n``
+     - 25%
+     - 278 ps
+     - 800 ps to its registers, about 130 ps through to a handshake output
 
-Of the 1,078 ps left after uncertainty, these paths need about 580 to 690 ps. A budget of 40% of the period outside
-the partition (444 ps) would leave the top no margin on the dispatch path and less than its estimate on the result
-and ready paths, so the top is given the larger share of the slack. The partition's configuration sets
-
-* input delay 0 ps minimum and 611 ps maximum (55%) on every input except ``clk``, and
-* output delay 0 ps minimum and 611 ps maximum (55%) on every output,
-
-in ``func``, which leaves the partition 467 ps for each port path, three times its estimate. In ``shift`` and
-``capture`` the scan ports take 30% of ``scan_clk`` (1.2 ns) against their group's clock. The budgets are each level's
-own check. The flat timing script times every path across the boundary at every corner. ``dispatch_ready`` is the
-path to watch at the top. Should it fail, a spine register is added to the dispatch path, which costs one of the three
-spare cycles.
+These are the maximum input and output delays, and every minimum is 0, so the partition holds without credit from
+outside. The shares are the same in every mode, taken of the 4 ns ``scan_clk`` in ``shift`` and ``capture``. The
+last column is the period less the outside delay and 3% uncertainty. The budgets are each level's own check. The flat
+timing script times every path across the boundary at every corner.
 
 Measured budgets
 ~~~~~~~~~~~~~~~~

@@ -118,6 +118,15 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # selects SI, and in shift and capture both domains take group 1's clock, where that path is timed in
 # full.
 
+# Every handshake output is its register ANDed with the core reset, and that register is cleared on the edge
+# at which the reset synchronizer releases, so the release never raises an output in the cycle that follows. The
+# paths from the synchronizer through those outputs are not timed. An assertion in tfp_cluster checks that no
+# handshake output is 1 in the cycle after an edge with the core reset low, in every bench run.
+set_false_path -from [get_cells {u_core_reset/rst_n_out*}] -through [get_pins {u_partition_*/dispatch_ready
+    u_partition_*/result_valid u_partition_*/mgmt_request_ready u_partition_*/mgmt_response_valid}]
+# the top's own handshake outputs, for the same reason
+set_false_path -from [get_cells {u_core_reset/rst_n_out*}] -to [get_ports {desc_ready verdict_valid}]
+
 # A management access loads its address in IDLE, and EXECUTE spends its first cycle on the drain mark
 # before it can capture a response, so the register reads behind the address have two core cycles.
 # An assertion in tfp_management checks this in every bench run.

@@ -510,4 +510,9 @@ module tfp_cluster (
 
   assign scan_out = '0;
 
+  // The core reset's release never raises a handshake output, because each output's register is cleared on the
+  // edge of the release. The func constraints cut the paths from the reset synchronizer through these outputs.
+  assert property (@(posedge clk) disable iff (test_mode) !core_rst_n |=> !desc_ready && !verdict_valid &&
+    dispatch_ready == '0 && result_valid == '0 && mgmt_request_ready == '0 && mgmt_response_valid == '0);
+
 endmodule

@@ -53,6 +53,16 @@ global_route -start_incremental
 if {$mode eq "func"} {
     repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -skip_buffer_removal
 }
+
+# In shift and capture an input's hold cells go behind its input buffer, where the repair can give them to
+# the loads that need them. On the port's own net they delay every load: capture's cells on verdict_ready cost
+# the verdict register's enable in func about 290 ps, and func's repair of that took capture's hold back to
+# -11.9 ps. Behind the buffer the same pair of sessions ends at -3.3 ps, still short of the check's margin.
+set port_nets {}
+if {$mode ne "func"} {
+    set port_nets [get_nets [lmap port [all_inputs] {get_full_name $port}]]
+    set_dont_touch $port_nets
+}
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS_shift)
 if {$mode ne "shift"} {
@@ -61,6 +71,9 @@ if {$mode ne "shift"} {
     unset_path_exceptions -hold -to $scan_pins
 }
 set_dont_use $::env(HOLD_CELLS)
+if {[llength $port_nets]} {
+    unset_dont_touch $port_nets
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_$mode.rpt
 check_placement -verbose

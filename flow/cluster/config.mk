@@ -116,6 +116,9 @@ export ROUTE_REPORT_TCL = $(CLUSTER_FLOW)/route_report.tcl
 export ROUTE_SETUP_LIMIT_PS = -25
 export ROUTE_HOLD_LIMIT_PS = 0
 export CLUSTER_ECO_HOLD_MARGIN_PS = 5
+# The routed top's hold repair keeps setup 25 ps clear: the ECO's own timing read func setup 20.6 ps better
+# than sign-off did on C12 (6.8 against -13.8 ps, verdict_ready into u_reorder).
+export CLUSTER_ECO_SETUP_MARGIN_PS = 25
 
 # final report and layout
 export PRE_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/final.tcl

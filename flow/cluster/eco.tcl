@@ -19,6 +19,13 @@ set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
 source $::env(CLUSTER_ROOT)/constraints/cluster/$mode.sdc
 set_propagated_clock [all_clocks]
+# In capture the core clock's ports carry func's setup budget, so that the hold repair, which keeps setup
+# above its margin, does not spend func's setup on them (flow/cluster/func_budgets.tcl).
+if {$mode eq "capture"} {
+    source $::env(CLUSTER_FLOW)/func_budgets.tcl
+    apply_func_port_budgets $::env(CLUSTER_ROOT)/constraints/cluster/func.sdc \
+        $::env(CLUSTER_ROOT)/constraints/cluster/capture.sdc scan_clk $outside
+}
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
 }
@@ -39,7 +46,9 @@ if {$mode eq "func"} {
     repair_design
 }
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(CLUSTER_ECO_HOLD_MARGIN_PS) -verbose
+# Hold repair keeps setup at a margin that covers the gap between this session's timing and sign-off's:
+# on C12 the ECO's check read func setup 6.8 ps where sign-off read -13.8 on the same routed top.
+repair_timing -hold -hold_margin $::env(CLUSTER_ECO_HOLD_MARGIN_PS) -setup_margin $::env(CLUSTER_ECO_SETUP_MARGIN_PS) -verbose
 set_dont_use $::env(HOLD_CELLS)
 
 set changed {}

@@ -37,6 +37,13 @@ set margin $::env(GRT_HOLD_MARGIN_PS_$mode)
 set ::clock_tree_built 1
 source $::env(CLUSTER_ROOT)/constraints/cluster/$mode.sdc
 set_propagated_clock [all_clocks]
+# In capture the core clock's ports carry func's setup budget, so that the hold repair, which keeps setup
+# above its margin, does not spend func's setup on them (flow/cluster/func_budgets.tcl).
+if {$mode eq "capture"} {
+    source $::env(CLUSTER_FLOW)/func_budgets.tcl
+    apply_func_port_budgets $::env(CLUSTER_ROOT)/constraints/cluster/func.sdc \
+        $::env(CLUSTER_ROOT)/constraints/cluster/capture.sdc scan_clk $outside
+}
 # The routing layers of the stage, for the parasitics of the nets that are routed again.
 source $::env(CLUSTER_FLOW)/grt.tcl
 estimate_parasitics -global_routing
@@ -57,17 +64,20 @@ if {$mode eq "func"} {
 # In shift and capture an input's hold cells go behind its input buffer, where the repair can give them to
 # the loads that need them. On the port's own net they delay every load: capture's cells on verdict_ready cost
 # the verdict register's enable in func about 290 ps, and func's repair of that took capture's hold back to
-# -11.9 ps. Behind the buffer the same pair of sessions ends at -3.3 ps, still short of the check's margin.
+# -11.9 ps. Behind the buffer the same pair of sessions ended at -3.3 ps on C12, short of the check's margin,
+# before capture carried func's port budgets.
 set port_nets {}
 if {$mode ne "func"} {
     set port_nets [get_nets [lmap port [all_inputs] {get_full_name $port}]]
     set_dont_touch $port_nets
 }
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS_shift)
+# Every hold repair keeps setup at the setup repair's margin: on C12, hold cells that the repairs put on
+# verdict_ready's paths left func setup 6.8 ps at the ECO's check and -13.8 ps in sign-off.
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS_shift) -setup_margin $::env(GRT_SETUP_MARGIN_PS)
 if {$mode ne "shift"} {
     set_false_path -hold -to $scan_pins
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin -setup_margin $::env(GRT_SETUP_MARGIN_PS)
     unset_path_exceptions -hold -to $scan_pins
 }
 set_dont_use $::env(HOLD_CELLS)

@@ -609,6 +609,76 @@ development builds P7 and C8 to C11 are recorded in "Hold-cell recovery: the res
        ``5_column_balance.rpt``, 10 swaps on pin buffers, the eight pins within 4.8 ps at SS and 8.4 ps at FF on
        the routed top. Flat skew at SS 91.2 ps on C8, 68.9 ps on C11 (``make flat-timing``).
 
+Handshake reset, frames in flight and the power grid
+----------------------------------------------------
+
+H1 to H5 were found against the requirements after release 1.1 and the release 1.2 development build, and H6 on
+the first top built with their fixes. The builds P8, C12 and C13 are recorded in "Handshake reset, STATUS count, bump
+array and macro power (P8, C12, C13)".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 31 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - ``rst_n`` falls between two edges while ``desc_valid`` and ``verdict_ready`` are high: ``desc_ready`` and
+       ``verdict_valid`` are still 1 at the next edge, so a descriptor is taken and a verdict handed over inside the
+       reset. The partition's ``dispatch_ready``, ``mgmt_request_ready``, ``result_valid`` and
+       ``mgmt_response_valid`` do the same, since every handshake output was a register with a synchronous reset.
+     - high
+     - Each handshake output is its register ANDed with the core reset as its unit sees it (the synchronizer's
+       output at the top, ``rst_n`` in a partition). The partition's reset budget is 25%, so the AND gate and its
+       port buffers fit inside, and the top cuts the paths from the synchronizer through these outputs, since the
+       release never raises one.
+     - The testbench's check at every edge while ``rst_n`` is low (``table``, ``resets`` and ``shift`` failed on
+       the old RTL), the assertion in ``tfp_partition`` (the same three runs failed on the old RTL), the assertion
+       in ``tfp_cluster`` behind the false paths (fails with one register's reset removed). P8 and C12 whole runs.
+   * - H2
+     - With a descriptor taken and a verdict handed over at every edge, ``STATUS`` [13:8] reads 15 where 14
+       frames are in flight, since the ingress count drops one edge after the handover.
+     - medium
+     - ``STATUS`` returns the count less the verdict handed over on the edge before.
+     - Bench run ``status`` (failed on the old RTL with 0x0f01 against 0x0e01).
+   * - H3
+     - The top's bump script stepped columns and rows by 25 um, so a VDD bump stood 35.4 um from its nearest VSS
+       bump and the IR analysis had about twice the bumps that a 50 um array gives (98 VDD, 78 VSS).
+     - high
+     - One array at 50 um pitch, columns alternating between the rails (49 bumps a rail), with a rail's M9 straps
+       under its own columns; the bump script stops when two bumps stand closer than the pitch.
+     - The spacing check on a damaged copy (``runs/reset_ir_1/bump_spacing.txt``); C12's ``ir`` in both
+       configurations and ``make ir-table``.
+   * - H4
+     - The partition's functional configuration set no macro power, so the views' own figures counted (about
+       2.4 mW for each clock pin at 900 MHz), and in ``shift`` the 0.2 mW figure was added on top of them.
+     - medium
+     - The partition's configurations read copies of the memories' views without their own power and add the
+       specification's figure to each instance (3, 3 and 2.5 mW in ``func``, 0.2 mW in ``shift``); the shared
+       settings live in a file that both variants include.
+     - P8's whole runs: ``macro_power_mw`` 21.0 mW in ``func`` and 1.6 mW in ``shift``.
+   * - H5
+     - The netlist after the reset fix sized the partition's outline one row lower, which broke the locked die
+       area (15,790 against at least 15,800 um2) and would have moved the top's columns.
+     - low
+     - The partition's outline is set to the one frozen with the RTL, and the sizing from the netlist is reported
+       beside it.
+     - P8's whole run ``tfp_partition``, goal ``die_area_um2``.
+   * - H6
+     - On C12's global route, capture's hold cells on the paths from ``verdict_ready`` into the verdict registers
+       cost func's setup on the same paths, and func's setup repair took capture's hold back (-11.9 ps, then
+       -3.3 ps with the cells behind the input buffer, against the stage's 18 ps margin). The repair stage on the
+       routed top then put a 156 ps hold cell on the port's own net, and sign-off failed func setup by 13.8 ps.
+     - medium
+     - Hold cells of shift and capture stay off the input ports' own nets. In the flow's capture sessions the
+       core clock's ports carry the setup delay that leaves func's time inside, and every hold repair keeps setup
+       at a margin (10 ps at global route, 25 ps on the routed top), so capture's delay goes to the loads that
+       can take it.
+     - C13's global-route check: capture hold 19.0 ps (limit 18), func setup +14.7 ps at SS; C13's whole runs.
+
 Model findings
 --------------
 

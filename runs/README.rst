@@ -311,3 +311,40 @@ macros, taps and fill.
      - 0
      - 4,032
      - ``hold_recovery_1.rst``, ``release_1_2.rst``
+   * - P8a
+     - partition
+     - bb6ddf7
+     - the handshake reset, STATUS count and macro power fixes, from synthesis to GDS; outline sized one row lower
+       by the netlist, ``tfp_partition`` failed only ``die_area_um2`` (15,790 um2); its other figures were not kept
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``reset_ir_1.rst``
+   * - P8
+     - partition
+     - adcdb8c
+     - P8a with the outline frozen with the RTL, to GDS and views; both configurations SIGNOFF PASS in whole
+       ``--record`` runs; built twice from the same commits with the same figures
+     - +4.3
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 3,407
+     - ``reset_ir_1.rst``
+   * - C12
+     - cluster
+     - a2b799f
+     - the top on P8's views with the 50 um bump array, to GDS and views; the global route's check failed capture
+       hold (-3.3 ps), the route was started by hand; ``tfp_cluster`` failed ``func`` setup at -13.8 ps
+       (``verdict_ready`` into ``u_reorder``)
+     - -13.8
+     - -0.269 ns
+     - +5.9
+     - 0
+     - 0
+     - --
+     - ``reset_ir_1.rst``

@@ -47,33 +47,33 @@ tfp_partition,bench_shift_start_ns,9443
 tfp_partition,bench_uncontended_latency_cycles,13
 tfp_partition,bench_workload_end_ns,54103
 tfp_partition,bench_workload_start_ns,36321
-tfp_partition,cell_area_um2,3419.86
+tfp_partition,cell_area_um2,3407.39
 tfp_partition,core_area_um2,15599.5
 tfp_partition,die_area_um2,15876.1
 tfp_partition,excepted_endpoints,0
 tfp_partition,exceptions,6
-tfp_partition,hold_slack_ns,0.004548
+tfp_partition,hold_slack_ns,0.006954
 tfp_partition,period_ns,1.111
-tfp_partition,power_mw,39.8679
-tfp_partition,setup_slack_ns,0.006909
-tfp_partition,synth_cells,22621
+tfp_partition,power_mw,25.8989
+tfp_partition,setup_slack_ns,0.004305
+tfp_partition,synth_cells,22368
 tfp_partition,timed_endpoints,23566
-tfp_partition,wire_length_um,185250
+tfp_partition,wire_length_um,183114
 tfp_partition_shift,bench_accepted_per_cycle,1
 tfp_partition_shift,bench_shift_end_ns,19043
 tfp_partition_shift,bench_shift_start_ns,9443
 tfp_partition_shift,bench_uncontended_latency_cycles,13
 tfp_partition_shift,bench_workload_end_ns,54103
 tfp_partition_shift,bench_workload_start_ns,36321
-tfp_partition_shift,cell_area_um2,3419.86
+tfp_partition_shift,cell_area_um2,3407.39
 tfp_partition_shift,core_area_um2,15599.5
 tfp_partition_shift,die_area_um2,15876.1
 tfp_partition_shift,excepted_endpoints,0
 tfp_partition_shift,exceptions,6
-tfp_partition_shift,hold_slack_ns,0.004548
+tfp_partition_shift,hold_slack_ns,0.006954
 tfp_partition_shift,period_ns,1.111
-tfp_partition_shift,power_mw,17.1733
-tfp_partition_shift,setup_slack_ns,0.006909
-tfp_partition_shift,synth_cells,22621
+tfp_partition_shift,power_mw,6.71962
+tfp_partition_shift,setup_slack_ns,0.004305
+tfp_partition_shift,synth_cells,22368
 tfp_partition_shift,timed_endpoints,23566
-tfp_partition_shift,wire_length_um,185250
+tfp_partition_shift,wire_length_um,183114

@@ -1,0 +1,140 @@
+Handshake reset, STATUS count, bump array and macro power (P8, C12, C13)
+========================================================================
+
+Two RTL defects and two sign-off items that were weaker than the requirements are mended here, and both levels are
+laid out once more on the mended design: the partition P8 and the tops C12 and C13, each judged by whole
+``--record`` runs of its configurations, which renewed ``runs/signoff.csv``. The starting point is the release 1.2 development
+build (P7, C11, commit ee15fdd, ``release_1_2.rst``); release 1.1 (commit b9d760b) stays the release.
+
+1. Causes and fixes
+-------------------
+
+Core reset at the handshake ports (commit f81ca1b)
+   Every handshake output was a register with a synchronous reset, so when ``rst_n`` fell between two edges,
+   ``desc_ready`` and ``verdict_valid`` (and a partition's ``dispatch_ready``, ``mgmt_request_ready``,
+   ``result_valid`` and ``mgmt_response_valid``) were still 1 at the next edge. Each is now its register ANDed with
+   the unit's core reset, which the top's synchronizer asserts at once. The units' own logic keeps using the
+   registers.
+
+STATUS frames in flight (commit f81ca1b)
+   The ingress count subtracts ``verdict_pulse``, registered one edge after the verdict handshake, so with a
+   descriptor taken and a verdict handed over at every edge ``STATUS`` [13:8] read one frame too many.
+   ``tfp_management`` now returns the count less ``verdict_pulse``; admission to 32 frames keeps the ingress count.
+
+Bump array (commit 10f576c)
+   The bump script stepped columns and rows by 25 um, so a VDD bump stood 35.4 um from its nearest VSS bump, and
+   the top's IR rested on 98 VDD and 78 VSS bumps. The bumps are now one array at 50 um, 14 columns by 7 rows on
+   the 673.328 x 336.664 um die, columns alternating between the rails (49 bumps a rail), with a rail's four M9
+   straps under each of its columns. The script stops when two bumps stand closer than the pitch
+   (``reset_ir_1/bump_spacing.txt``: the old pattern gives 35.4 um, the new 50.0 um, a damaged copy stops).
+
+Macro power (commit bb6ddf7)
+   The partition's base configuration set no macro power, so ``func`` took the kit's views as they are, and
+   ``signoff`` adds ``macro_mw`` to an instance's own figure, so the 0.2 mW of ``shift`` came on top of the views'
+   clock-pin power. One sta session on the three views gives 2.42 mW for each clock pin at 900 MHz and 0.129 mW
+   of leakage a macro (``reset_ir_1/macro_view_power.txt``). The partition's configurations now read run-time copies
+   of the views without internal power and leakage (``scripts/macro_power_lib.py``, ``make macro-libs``) and add
+   3, 3 and 2.5 mW in ``func`` and 0.2 mW in ``shift``. The shared settings moved to
+   ``signoff/tfp_partition_common.toml``, which both variants include beside the locked limits, since included
+   files cannot override each other.
+
+2. Tests that failed before the fixes
+-------------------------------------
+
+``reset_ir_1/tests_before.txt`` holds the lines. On the RTL of commit 385665a:
+
+- the locked testbench, which checks before each rising edge of ``clk`` that ``desc_ready`` and ``verdict_valid``
+  are 0 while ``rst_n`` is 0, fails ``table``, ``resets`` and ``shift`` ("desc_ready 1, verdict_valid 1 at a clock
+  edge while rst_n is low");
+- the assertion added to ``tfp_partition`` (none of its four handshake outputs is 1 at an edge while ``rst_n`` is
+  0), run with the old bench, fails the same three runs;
+- the new bench run ``status`` reads ``STATUS`` eight times while a descriptor is taken and a verdict handed over at
+  every edge; it fails with 0x00000f01 against the model's 0x00000e01 (15 frames against 14).
+
+With the fixes all eleven bench runs pass at both levels (P8's and C12's whole runs, ``bench``).
+
+3. The partition, P8
+--------------------
+
+The first partition on the new RTL (P8a, commit bb6ddf7) passed every check of ``tfp_partition`` but one: its
+outline, sized from the netlist, came out one row lower (153.900 x 102.600 um, 15,790 um2) and failed the locked goal
+``die_area_um2`` (15,800 to 15,880). Its netlist has 22,368 cells against P7's 22,621; the cause of the smaller
+netlist was not looked into. Commit adcdb8c sets the outline to the one frozen with the RTL, 154.332 x 102.870 um,
+and reports the netlist's sizing beside it. P8 was then built from synthesis to GDS (42 minutes) with its views
+(2 minutes). The build folder was lost between sessions, and P8 was built again from the same commits (75 minutes
+to GDS beside other work, views 3 minutes); its whole runs gave the same figures in every digit that the table below gives.
+
+The reset now runs through the partition into the handshake outputs, so ``rst_n`` has a budget of 25% (commit
+b033d2f): 1,111 ps less 25% and the outputs' 60% and 33.3 ps of uncertainty leaves about 130 ps inside. At global
+route the path ``rst_n`` to ``result_valid`` had +1.2 ps; it passes in the whole runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P7 (release 1.2 development)
+     - P8
+   * - setup at SS, every mode
+     - +6.9 ps
+     - +4.3 ps (``func``)
+   * - hold at FF, every mode
+     - +4.5 ps
+     - +7.0 ps
+   * - power ``func`` (macros)
+     - 39.9 mW (the views' own)
+     - 25.9 mW (21.0 mW)
+   * - power ``shift`` (macros)
+     - 17.2 mW (0.2 mW each on top of the views' own)
+     - 6.72 mW (1.6 mW)
+   * - IR ``func`` VDD / VSS
+     - 0.345% / 0.347%
+     - 0.224% / 0.249% (limit 0.4%)
+   * - IR ``shift`` VDD / VSS
+     - 0.116% / 0.117%
+     - 0.066% / 0.081%
+   * - cell area
+     - 3,419.9 um2
+     - 3,407.4 um2
+   * - synthesized cells
+     - 22,621
+     - 22,368
+
+Both runs, ``tfp_partition`` and ``tfp_partition_shift``, give SIGNOFF PASS (28 passed each, lock compared).
+The worst ``func`` drop is now at the macro clock trunk (``clkbuf_macro_trunk``), not at a state memory, because
+each two-clock memory draws 2.5 mW where its view gave about 5 mW.
+
+    PASS  ir           2 of 2 items passed
+    ir drop/VDD: 0.22371 % (at most 0.4), 1.57 mV at clkbuf_macro_trunk (67.122, 95.31)
+    ir drop/VSS: 0.249 % (at most 0.4), 1.74 mV at clkbuf_macro_trunk (67.122, 95.04)
+    power total: 25.9 mW on the run test=workload, mode func, corner TT
+    SIGNOFF PASS tfp_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tfp_partition_shift: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+4. The top, C12
+---------------
+
+C12 is the top on P8's views at commit a2b799f, built in the same session as P8. Its stages took: placement
+14 minutes, early IR 7, clock tree 10, global route with the repairs of every mode 20, detailed route 55 (3,278 s),
+the repair stage on the routed top 31 (1,863 s), the last stage 8 and the views 13.
+
+The early IR, with each partition drawing P8's 25.9 mW, read 1.33% (VDD) and 1.34% (VSS) at the partitions' pins
+and 0.61% and 0.55% at the top's own cells.
+
+The global route's judgement failed in ``capture``: hold -3.3 ps (limit 18 ps) from ``verdict_ready`` to
+``u_reorder/verdict_pulse``. ``verdict_ready`` now also reaches the verdict registers' enables through the reset's
+AND gate, and the capture clock of the verdict registers' group arrives about 113 ps after the port's reference,
+so capture's hold repair put its delay on the port's shared paths, which func's setup repair then had to win back:
+-11.9 ps with the cells on the port's own net, -3.3 ps with them behind the input buffer (commit a2b799f). The
+detailed route was started by hand from that database to see what the rest of the flow gives. The repair stage
+on the routed top then repaired capture's hold (check: func setup +6.8 ps at SS, hold +5.9 ps at FF; capture hold
++5.0 ps; shift hold +30.4 ps; the column balance made 12 swaps and left the pins within 3.2 ps at SS and 12.6 ps at
+FF).
+
+The whole ``--record`` run of ``tfp_cluster`` on C12 failed one check, ``slack``: setup in ``func`` at SS -13.8 ps,
+36 of 9,306 endpoints, -0.269 ns in total, all from ``verdict_ready`` to ``u_reorder/verdict_data[*]``. The worst
+path runs from the port through a 155.8 ps HB4xp67 hold cell on the port's own net (the repair stage's, which kept
+no port net free), the input buffer, four capture hold buffers, and four gates of the verdict register's load
+select. The repair stage's own timing had read +6.8 ps on these paths, 20.6 ps better than sign-off. The other
+checks of that run that had ended passed, among them ``ir``, ``power``, ``bench`` (16 of 16), ``lvs`` and
+``clocks``. The machine's build folder was lost with the session before ``tfp_cluster_shift`` and ``make checks``
+had run on C12, and C12's databases are gone; its figures here are from its logs as read during the session.

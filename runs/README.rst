@@ -348,3 +348,15 @@ macros, taps and fill.
      - 0
      - --
      - ``reset_ir_1.rst``
+   * - C13
+     - cluster
+     - e745e3b
+     - the top on P8's views, capture's hold repairs holding func's port budgets and every hold repair a setup
+       margin; to GDS and views in one run; sign-off runs in the record
+     - +63.1
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - --
+     - ``reset_ir_1.rst``

@@ -138,3 +138,59 @@ select. The repair stage's own timing had read +6.8 ps on these paths, 20.6 ps b
 checks of that run that had ended passed, among them ``ir``, ``power``, ``bench`` (16 of 16), ``lvs`` and
 ``clocks``. The machine's build folder was lost with the session before ``tfp_cluster_shift`` and ``make checks``
 had run on C12, and C12's databases are gone; its figures here are from its logs as read during the session.
+
+5. The top, C13
+---------------
+
+C13 is the top on P8's views at commit e745e3b, built from synthesis in one run beside P8's sign-off runs. Two
+changes of the flow (commit e745e3b) mend C12's miss at its cause:
+
+- In the flow's ``capture`` sessions (global-route repair and the repair stage on the routed top) each core-clock
+  port that ``func`` constrains gets the setup delay that leaves ``func``'s time inside (for ``verdict_ready``
+  3,362.3 ps of 4,000, so 517.7 ps inside as in ``func``), read from the two SDC files by
+  ``flow/cluster/func_budgets.tcl``. The sign-off SDC files are unchanged.
+- Every hold repair keeps setup at a margin: 10 ps at global route, 25 ps on the routed top, where C12's repair
+  stage read 20.6 ps better than sign-off.
+
+Hold repair never spends setup below its margin, so capture's delay now goes where ``func`` can pay for it. The
+capture session's own setup then reads -1.8 ns at SS (a path whose two ends both carry ``func``'s budget, which the
+repair then leaves as it is; the path was not looked into); capture's hold is judged with capture's own constraints
+at every check.
+
+Stages (wall time, beside other runs): synthesis to placement 31 minutes, early IR 14, clock tree 12, global route with the
+repairs of every mode 24, detailed route 96, repair stage 51, then the last stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - C12
+     - C13
+   * - global route, ``capture`` hold at FF (limit 18 ps)
+     - -3.3 ps (failed)
+     - +19.0 ps
+   * - global route, ``func`` setup at SS / hold at FF
+     - --
+     - +14.7 ps / +7.1 ps (19.1 ps off the scan paths)
+   * - hold cells at global route
+     - --
+     - 696, 71.0 um2, 1.58% of the top's cell area
+   * - repair stage: cells added in ``func``, ``capture``, ``shift``
+     - --
+     - 2, 1, 0
+   * - repair stage check, ``func`` setup SS / hold FF
+     - +6.8 ps / +5.9 ps
+     - +63.1 ps / +5.6 ps
+   * - repair stage check, ``capture`` hold FF, ``shift`` hold FF
+     - +5.0 ps, +30.4 ps
+     - +8.1 ps, +9.9 ps
+   * - column balance
+     - 12 swaps, pins within 3.2 ps SS, 12.6 ps FF
+     - 7 swaps, group means within 4.0 ps SS, 4.9 ps FF
+
+The early IR, with each partition drawing P8's 25.9 mW, read 1.33% (VDD) and 1.34% (VSS) at the partitions' pins
+and 0.61% and 0.55% at the top's own cells, as on C12.
+
+The last stage (22 minutes) ended with 0 router markers, setup +63.1 ps at SS and hold +5.6 ps at FF on the final
+database (``6_slack.rpt``), and 747 hold buffers at the top. The stages' report lines are in
+``reset_ir_1/c13_stages.txt``.

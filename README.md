@@ -45,6 +45,20 @@ since its column nets ran on M3 (the record `runs/hold_recovery_1.rst`, section 
 has run, release 1.1 stays the release; since `runs/signoff.csv` now holds the development build's figures, release
 1.1 is rebuilt and judged from its own commit b9d760b, whose file is its own.
 
+**The development build is now the partition P8 and the top C13 (commit e745e3b), which mend two RTL defects and
+two sign-off items that were weaker than the requirements, and is not a release.** Every handshake output
+(`desc_ready`, `verdict_valid`, and each partition's `dispatch_ready`, `mgmt_request_ready`, `result_valid` and
+`mgmt_response_valid`) is its register ANDed with the core reset, so it is 0 from the moment the reset asserts;
+`STATUS` [13:8] returns the descriptors taken less the verdicts handed over (bench run `status`); the top's bumps form
+one array at 50 um pitch (14 by 7, 49 a rail); and the memories draw the specification's power as their whole power
+in `func` (3, 3 and 2.5 mW) and `shift` (0.2 mW), read from run-time copies of their views without the views' own
+power (`make macro-libs`). The partition's outline is the one frozen with the RTL, its `rst_n` budget is 25%, and the
+top's hold repairs in `capture` hold `func`'s port budgets (`flow/cluster/func_budgets.tcl`), since on the first top
+of these fixes, C12, they had cost `func` setup (-13.8 ps in sign-off). Whole `--record` runs, which renewed
+`runs/signoff.csv`: `tfp_partition` and `tfp_partition_shift` SIGNOFF PASS (28 passed each; setup +4.3 ps at SS,
+hold +7.0 ps at FF, 25.9 mW in `func` with 21.0 mW of macros, IR 0.249%); the whole runs of C13 had not finished at this commit. The record is
+`runs/reset_ir_1.rst`. Release 1.1 stays the release.
+
 **Release 1.0 is commit 9f03f39, and stays buildable as it is.** **Its clean build gives SIGNOFF PASS in the `--release` runs of all four configurations and `make checks` passes: release 1.0 is signed off.** Its RTL, constraints and flow are C6's (`runs/closure_c6.rst`); the
 commit only split `make signoff`'s sign-off runs into stages of their own. The commits after it up to f820a4a changed
 documents, run records and the project's probe scripts (`make cluster-pre-repair-hold`, `scripts/hold_classes.tcl`),
@@ -144,8 +158,9 @@ for the Murphi models. The ASAP7 platform of OpenROAD-flow-scripts is used as in
 | `make partition-scan-leaves`, `make cluster-scan-leaves` | not a stage: each level's scan chains against its clock leaves, the joins between leaves and the hold cells by class, with the ports' paths apart (`scripts/scan_leaves.tcl`); `LEAVES_ODB` or `CLUSTER_LEAVES_ODB` names the database, and with an SDC it reads the Q to SI hold slack before repair |
 | `make cluster-balance-damage` | not a stage: the top's column balance (`flow/cluster/column_balance.tcl`) on a copy of the routed top with one partition's `clk` taken off its net, which must stop it with FLW-1151 |
 | `make partition-restitch-damage` | not a stage: the restitch stage (`flow/common/restitch.tcl`) on three damaged copies of the partition's tree-stage database, each of which must stop it with its own error |
+| `make macro-libs` | run-time copies of the three memories' Liberty views without their internal power and leakage (`build/macro_libs/`), which the partition's sign-off reads, so that each memory draws the specification's fixed power as its whole power; `bench`, `ci-function` and the sign-off stages make it first |
 | `make ir-doc` | the IR table of `doc/ir_drop.rst` and the top's IR maps from the full runs under `build/signoff` |
-| `make signoff` | both levels from a clean checkout to GDS, the views, the full `signoff run` of each level and shift variant (stages `signoff-tfp_partition`, `signoff-tfp_partition_shift`, `signoff-tfp_cluster`, `signoff-tfp_cluster_shift`), and `make checks` (stage `signoff-checks`); it runs outside CI. Each stage's wall time goes to `build/signoff_times.log`, and `SIGNOFF_FROM=stage` resumes a cut-off run at that stage from what `build/` holds |
+| `make signoff` | both levels from a clean checkout to GDS, the views, the full `signoff run` of each level and shift variant (stages `signoff-tfp_partition`, `signoff-tfp_partition_shift`, `signoff-tfp_cluster`, `signoff-tfp_cluster_shift`), and `make checks` (stage `signoff-checks`); the partition is signed off before the top is placed, since the top's early IR takes the partition's power from that run; it runs outside CI. Each stage's wall time goes to `build/signoff_times.log`, and `SIGNOFF_FROM=stage` resumes a cut-off run at that stage from what `build/` holds |
 | `make model` | the Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 

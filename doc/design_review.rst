@@ -677,7 +677,8 @@ array and macro power (P8, C12, C13)".
        core clock's ports carry the setup delay that leaves func's time inside, and every hold repair keeps setup
        at a margin (10 ps at global route, 25 ps on the routed top), so capture's delay goes to the loads that
        can take it.
-     - C13's global-route check: capture hold 19.0 ps (limit 18), func setup +14.7 ps at SS; C13's whole runs.
+     - C13's global-route check: capture hold 19.0 ps (limit 18), func setup +14.7 ps at SS; C13's whole run of
+       ``tfp_cluster``: ``func`` setup +63.1 ps at SS, ``capture`` hold +14.6 ps at FF.
 
 Model findings
 --------------

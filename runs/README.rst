@@ -352,11 +352,12 @@ macros, taps and fill.
      - cluster
      - e745e3b
      - the top on P8's views, capture's hold repairs holding func's port budgets and every hold repair a setup
-       margin; to GDS and views in one run; sign-off runs in the record
+       margin; to GDS and views in one run; ``tfp_cluster`` SIGNOFF PASS (30 passed) in a whole ``--record`` run;
+       ``tfp_cluster_shift`` not finished when recorded
      - +63.1
      - 0
      - +5.6
      - 0
      - 0
-     - --
+     - 4,061
      - ``reset_ir_1.rst``

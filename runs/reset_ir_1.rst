@@ -194,3 +194,23 @@ and 0.61% and 0.55% at the top's own cells, as on C12.
 The last stage (22 minutes) ended with 0 router markers, setup +63.1 ps at SS and hold +5.6 ps at FF on the final
 database (``6_slack.rpt``), and 747 hold buffers at the top. The stages' report lines are in
 ``reset_ir_1/c13_stages.txt``.
+
+6. C13's sign-off
+-----------------
+
+``tfp_cluster``, whole ``--record`` run (renewing the top's ``func`` rows of ``runs/signoff.csv``): **SIGNOFF PASS,
+30 passed**. Setup +63.1 ps at SS (C12: -13.8 ps), hold +5.6 ps at FF in ``func``, +14.6 ps in ``capture``; bench 16
+of 16; ``ir`` 1.33% (VDD) and 1.39% (VSS) with the eight partitions at 25.9 mW each (207.2 mW of the top's 212.6 mW);
+``drc`` passed after 6,673 s of the run's 1 h 52 min, beside other runs. Lines in ``reset_ir_1/c13_signoff.txt``.
+Over both levels at 1.25 times the load the drop is (0.224 + 1.33) x 1.25 = 1.94% (VDD) and (0.249 + 1.39) x 1.25 =
+2.05% (VSS), under the specification's 3%.
+
+The parts of ``make checks`` that do not need the shift runs ran beside it and passed: ``four-state``, the scan
+simulation of both levels (19 and 170 chains, 0 bits differ), ``checks-partition``, ``checks-cluster`` (hold
+buffers 1.01% in the partition, 1.59% at the top, 1.09% over both levels), ``flat-timing`` (``func`` setup +17.8 ps
+at SS, hold +5.6 ps at FF; skew 66.8 ps at SS and 59.3 ps at FF, bar 80; insertion 488.1 ps at SS; ``capture`` hold
++9.1 ps at FF; ``shift`` hold +30.3 ps at SS) and ``stagger-routed``.
+
+Not finished when this record was written: ``tfp_cluster_shift``'s whole run, started beside ``tfp_cluster`` at
+16:40, and with it ``make ir-table`` and ``make ir-doc``, which need all four reports. Until they have run, the
+design's sign-off is three configurations of four and the IR table in "Chaiya-TFP static IR drop" is release 1.1's.

@@ -5,21 +5,21 @@ tfp_cluster,bench_shift_start_ns,9443
 tfp_cluster,bench_uncontended_latency_cycles,13
 tfp_cluster,bench_workload_end_ns,54103
 tfp_cluster,bench_workload_start_ns,36321
-tfp_cluster,cell_area_um2,4032.16
+tfp_cluster,cell_area_um2,4061.24
 tfp_cluster,core_area_um2,222177
 tfp_cluster,die_area_um2,226685
-tfp_cluster,excepted_endpoints,592
-tfp_cluster,exceptions,27
-tfp_cluster,hold_slack_ns,0.005339
+tfp_cluster,excepted_endpoints,1466
+tfp_cluster,exceptions,29
+tfp_cluster,hold_slack_ns,0.005626
 tfp_cluster,max_delays_ns,1.111
 tfp_cluster,multicycles,2
 tfp_cluster,period_ns,1.111
-tfp_cluster,power_mw,324.441
-tfp_cluster,setup_slack_ns,0.076041
-tfp_cluster,synth_cells,24907
+tfp_cluster,power_mw,212.644
+tfp_cluster,setup_slack_ns,0.063127
+tfp_cluster,synth_cells,24968
 tfp_cluster,throughput_mpps,900.09
 tfp_cluster,timed_endpoints,19377
-tfp_cluster,wire_length_um,639620
+tfp_cluster,wire_length_um,643234
 tfp_cluster_shift,bench_accepted_per_cycle,1
 tfp_cluster_shift,bench_shift_end_ns,19043
 tfp_cluster_shift,bench_shift_start_ns,9443

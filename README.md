@@ -56,7 +56,7 @@ power (`make macro-libs`). The partition's outline is the one frozen with the RT
 top's hold repairs in `capture` hold `func`'s port budgets (`flow/cluster/func_budgets.tcl`), since on the first top
 of these fixes, C12, they had cost `func` setup (-13.8 ps in sign-off). Whole `--record` runs, which renewed
 `runs/signoff.csv`: `tfp_partition` and `tfp_partition_shift` SIGNOFF PASS (28 passed each; setup +4.3 ps at SS,
-hold +7.0 ps at FF, 25.9 mW in `func` with 21.0 mW of macros, IR 0.249%); the whole runs of C13 had not finished at this commit. The record is
+hold +7.0 ps at FF, 25.9 mW in `func` with 21.0 mW of macros, IR 0.249%); `tfp_cluster` SIGNOFF PASS (30 passed; setup +63.1 ps at SS, hold +5.6 ps at FF, IR 1.33% and 1.39%, so 1.94% and 2.05% over both levels at 1.25 times the load); `tfp_cluster_shift`'s whole run had not finished at this commit, so the current design is not yet signed off in all four configurations. The parts of `make checks` other than `ir-table` passed on C13 (flat skew 66.8 ps at SS). The record is
 `runs/reset_ir_1.rst`. Release 1.1 stays the release.
 
 **Release 1.0 is commit 9f03f39, and stays buildable as it is.** **Its clean build gives SIGNOFF PASS in the `--release` runs of all four configurations and `make checks` passes: release 1.0 is signed off.** Its RTL, constraints and flow are C6's (`runs/closure_c6.rst`); the

@@ -212,5 +212,6 @@ at SS, hold +5.6 ps at FF; skew 66.8 ps at SS and 59.3 ps at FF, bar 80; inserti
 +9.1 ps at FF; ``shift`` hold +30.3 ps at SS) and ``stagger-routed``.
 
 Not finished when this record was written: ``tfp_cluster_shift``'s whole run, started beside ``tfp_cluster`` at
-16:40, and with it ``make ir-table`` and ``make ir-doc``, which need all four reports. Until they have run, the
+16:40, whose checks up to ``ir`` had passed by then (``ir``: the top's solver logs read 0.35% for VDD and 0.36% for
+VSS in ``shift``, ``build/signoff/tfp_cluster_shift/ir/*.log``), and with it ``make ir-table`` and ``make ir-doc``, which need all four reports. Until they have run, the
 design's sign-off is three configurations of four and the IR table in "Chaiya-TFP static IR drop" is release 1.1's.

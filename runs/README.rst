@@ -352,8 +352,8 @@ macros, taps and fill.
      - cluster
      - e745e3b
      - the top on P8's views, capture's hold repairs holding func's port budgets and every hold repair a setup
-       margin; to GDS and views in one run; ``tfp_cluster`` SIGNOFF PASS (30 passed) in a whole ``--record`` run;
-       ``tfp_cluster_shift`` not finished when recorded
+       margin; to GDS and views in one run; ``tfp_cluster`` SIGNOFF PASS (30 passed) and ``tfp_cluster_shift``
+       SIGNOFF PASS (29 passed) in whole ``--record`` runs; IR over both levels 2.055% at 1.25 times the load
      - +63.1
      - 0
      - +5.6

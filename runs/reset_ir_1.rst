@@ -202,8 +202,8 @@ database (``6_slack.rpt``), and 747 hold buffers at the top. The stages' report 
 30 passed**. Setup +63.1 ps at SS (C12: -13.8 ps), hold +5.6 ps at FF in ``func``, +14.6 ps in ``capture``; bench 16
 of 16; ``ir`` 1.33% (VDD) and 1.39% (VSS) with the eight partitions at 25.9 mW each (207.2 mW of the top's 212.6 mW);
 ``drc`` passed after 6,673 s of the run's 1 h 52 min, beside other runs. Lines in ``reset_ir_1/c13_signoff.txt``.
-Over both levels at 1.25 times the load the drop is (0.224 + 1.33) x 1.25 = 1.94% (VDD) and (0.249 + 1.39) x 1.25 =
-2.05% (VSS), under the specification's 3%.
+Over both levels at 1.25 times the load the drop is (0.224 + 1.328) x 1.25 = 1.940% (VDD) and (0.249 + 1.395) x
+1.25 = 2.055% (VSS), under the specification's 3%.
 
 The parts of ``make checks`` that do not need the shift runs ran beside it and passed: ``four-state``, the scan
 simulation of both levels (19 and 170 chains, 0 bits differ), ``checks-partition``, ``checks-cluster`` (hold
@@ -211,7 +211,44 @@ buffers 1.01% in the partition, 1.59% at the top, 1.09% over both levels), ``fla
 at SS, hold +5.6 ps at FF; skew 66.8 ps at SS and 59.3 ps at FF, bar 80; insertion 488.1 ps at SS; ``capture`` hold
 +9.1 ps at FF; ``shift`` hold +30.3 ps at SS) and ``stagger-routed``.
 
-Not finished when this record was written: ``tfp_cluster_shift``'s whole run, started beside ``tfp_cluster`` at
-16:40, whose checks up to ``ir`` had passed by then (``ir``: the top's solver logs read 0.35% for VDD and 0.36% for
-VSS in ``shift``, ``build/signoff/tfp_cluster_shift/ir/*.log``), and with it ``make ir-table`` and ``make ir-doc``, which need all four reports. Until they have run, the
-design's sign-off is three configurations of four and the IR table in "Chaiya-TFP static IR drop" is release 1.1's.
+``tfp_cluster_shift``, whole ``--record`` run on the same databases, beside bench simulations of four threads
+(renewing the top's ``shift`` rows of ``runs/signoff.csv``): **SIGNOFF PASS, 29 passed**, in 1 h 40 min, with
+``drc`` the last check to pass, at 6,007 s. The top draws 62.0 mW in ``shift``, 53.8 mW of it in the eight
+partitions at 6.72 mW each (C11, the last top before these fixes: 145.6 mW, with the views' own macro power), and
+its ``ir`` reads 0.345% (VDD) and 0.363% (VSS). Lines in ``reset_ir_1/c13_shift_signoff.txt``.
+
+With all four reports in place, ``make ir-doc IR_RUN="P8 and C13, commit e745e3b, whole --record runs"`` printed
+``ir_table: PASS`` and wrote the table of "Chaiya-TFP static IR drop" and the two maps of the top's VDD:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Rail
+     - Partition + top
+     - At 1.25 times the load (func)
+     - Release 1.1
+   * - func
+     - VDD
+     - 0.224% + 1.328%
+     - 1.940%
+     - 1.952%
+   * - func
+     - VSS
+     - 0.249% + 1.395%
+     - 2.055%
+     - 1.946%
+   * - shift
+     - VDD
+     - 0.066% + 0.345%
+     - 0.412% (at the load)
+     - 0.642%
+   * - shift
+     - VSS
+     - 0.081% + 0.363%
+     - 0.445% (at the load)
+     - 0.641%
+
+The design is thereby signed off in all four configurations on P8 and C13, and every part of ``make checks`` has
+passed on these databases (the parts other than ``ir-table`` beside ``tfp_cluster``'s run, ``ir-table`` after this
+one).

@@ -56,7 +56,10 @@ power (`make macro-libs`). The partition's outline is the one frozen with the RT
 top's hold repairs in `capture` hold `func`'s port budgets (`flow/cluster/func_budgets.tcl`), since on the first top
 of these fixes, C12, they had cost `func` setup (-13.8 ps in sign-off). Whole `--record` runs, which renewed
 `runs/signoff.csv`: `tfp_partition` and `tfp_partition_shift` SIGNOFF PASS (28 passed each; setup +4.3 ps at SS,
-hold +7.0 ps at FF, 25.9 mW in `func` with 21.0 mW of macros, IR 0.249%); `tfp_cluster` SIGNOFF PASS (30 passed; setup +63.1 ps at SS, hold +5.6 ps at FF, IR 1.33% and 1.39%, so 1.94% and 2.05% over both levels at 1.25 times the load); `tfp_cluster_shift`'s whole run had not finished at this commit, so the current design is not yet signed off in all four configurations. The parts of `make checks` other than `ir-table` passed on C13 (flat skew 66.8 ps at SS). The record is
+hold +7.0 ps at FF, 25.9 mW in `func` with 21.0 mW of macros, IR 0.249%); `tfp_cluster` SIGNOFF PASS (30 passed; setup +63.1 ps at SS, hold +5.6 ps at FF, IR 1.328% and 1.395%, so 1.940% and 2.055% over both levels at 1.25 times the load); `tfp_cluster_shift` SIGNOFF
+PASS (29 passed; 62.0 mW, IR 0.345% and 0.363%, so 0.412% and 0.445% over both levels). Every part of `make checks`
+passed on P8 and C13, each run on its own (flat skew 66.8 ps at SS; `ir-table` from the four runs), and `make ir-doc` renewed the table of
+`doc/ir_drop.rst`. The record is
 `runs/reset_ir_1.rst`. Release 1.1 stays the release.
 
 **Release 1.0 is commit 9f03f39, and stays buildable as it is.** **Its clean build gives SIGNOFF PASS in the `--release` runs of all four configurations and `make checks` passes: release 1.0 is signed off.** Its RTL, constraints and flow are C6's (`runs/closure_c6.rst`); the
@@ -108,7 +111,7 @@ release 1.1 sets every target beside release 1.0's.
 | top floorplan | 2:1, channels at most 12 um | 673.328 x 336.664 um, 226,685 um2, 11.988 um channels | C7, R1.1 |
 | pin edges | descriptors west, verdicts east, APB and scan south | as required, every pin inside the die | C7, R1.1 |
 | routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power | as required; top: 0 router markers after the route and after the repair stage, signoff `routing`, `lvs` and `drc` pass | P6, C7, R1.1 |
-| static IR, func | partition 0.4%, top 2.0%; 3% over both at 1.25 times the load | partition 0.345% VDD, 0.347% VSS at 39.9 mW; top 1.217% VDD, 1.210% VSS at 324.6 mW; both levels at 1.25 times: 1.952% and 1.946% (`doc/ir_drop.rst`) | P6, C7, R1.1 |
+| static IR, func | partition 0.4%, top 2.0%; 3% over both at 1.25 times the load | partition 0.345% VDD, 0.347% VSS at 39.9 mW; top 1.217% VDD, 1.210% VSS at 324.6 mW; both levels at 1.25 times: 1.952% and 1.946% (`runs/release_1_1.rst`; `doc/ir_drop.rst` gives the development build's) | P6, C7, R1.1 |
 | static IR, shift | same limits; 3% over both | partition 0.116% VDD, 0.117% VSS at 17.2 mW; top 0.526% and 0.524% at 146.1 mW; both levels 0.642% and 0.641% | P6, C7, R1.1 |
 | partition size | planned about 22,600 cells (first estimate 27,000) | 22,621 synthesized with `CONTEXTS` = 12, the top of its range, 16% under the first estimate | R1.1 |
 | top size | planned about 25,000 cells (first estimate 17,000) | 24,907 synthesized, 47% over the first estimate, 20,128 of them in the reorder buffer and the overflow table; 22,095 logic cells, buffers and ties aside | R1.1 (the netlist of C4 to C7) |

@@ -77,7 +77,8 @@
       "+test=management",
       "+test=resets",
       "+test=shift",
-      "+test=status"
+      "+test=status",
+      "+test=saturation +pclk_ns=2.7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -60,7 +60,8 @@
       "+test=management",
       "+test=resets",
       "+test=shift",
-      "+test=status"
+      "+test=status",
+      "+test=saturation +pclk_ns=2.7"
     ],
     "instance": "dut.u_partition_0"
   },

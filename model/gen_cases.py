@@ -11,10 +11,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from tfp_model import (  # noqa: E402
     ADDR_CONTROL, ADDR_DESCRIPTOR_COUNT, ADDR_HASH_SEED, ADDR_ID, ADDR_STATUS, ADDR_UNKNOWN_COUNT,
-    ADDR_VERDICT_COUNT, MASK16, MASK32, OVERFLOW_ENTRIES, PARTITIONS, SETS, WAYS, WORD_COUNTER, WORD_METER,
-    WORD_PARAMETER, WORD_RECOVERY, WORD_WAY, Cluster, bits, in_flight_by_edge, make_descriptor, overflow_address,
-    pack_meter, pack_parameters, pack_way, parse_parameters, parse_verdict, stream_address,
-    stream_hash, stream_key,
+    ADDR_VERDICT_COUNT, MASK16, MASK32, OVERFLOW_ENTRIES, PARTITIONS, REQUEST_PATIENCE, SETS, WAYS, WORD_COUNTER,
+    WORD_METER, WORD_PARAMETER, WORD_RECOVERY, WORD_WAY, Cluster, bits, in_flight_by_edge, make_descriptor,
+    overflow_address, pack_meter, pack_parameters, pack_way, parse_parameters, parse_verdict, stream_address,
+    stream_hash, stream_key, visit_stall_cycles,
 )
 
 # script operations, as the testbench numbers them
@@ -2013,8 +2013,70 @@ def case_status(directory):
     return case
 
 
+def case_saturation(directory):
+    case = Case("saturation", "one stream keeps a partition's contexts full", 12)
+    rng = case.random
+    case.apb_write(ADDR_HASH_SEED, 0x61C7)
+    case.wait_apb()
+
+    def stream_pair(partition):
+        mac, vlan = key_at(case, rng, partition)
+        hog = case.add_stream(plain_parameters(recovery_mode=0), mac=mac, vlan=vlan)
+        while True:
+            mac, vlan = key_at(case, rng, partition)
+            if stream_hash(stream_key(mac, vlan), case.model.hash_seed)[1] != hog.slot >> 2:
+                break
+        other = case.add_stream(plain_parameters(recovery_mode=0, priority_value=3), mac=mac, vlan=vlan)
+        return hog, other
+
+    def burst(stream, count):
+        first = len(case.descriptors)
+        for _ in range(count):
+            case.stream_frame(stream, None, length=64, port=0)
+        case.released_descriptors = len(case.descriptors)
+        case.op(RELEASE_DESCRIPTORS, b=case.released_descriptors)
+        return first
+
+    hog, other = stream_pair(0)
+    case.sync()
+
+    # The first access takes the context that the partition keeps for management, and the second finds only the
+    # one that dispatch needs. It waits REQUEST_PATIENCE cycles for that one, and it reaches the partition only
+    # after psel rose, so desc_ready holds for that long after psel.
+    first = burst(hog, 1000)
+    case.op(WAIT_ACCEPTED, b=first + 400)
+    case.read_stream_word(other.partition, other.slot, 0)
+    case.wait_apb()
+    case.read_stream_word(other.partition, other.slot, 3)
+    case.release()
+    case.op(WAIT_APB_REQUEST, b=len(case.apb))
+    case.op(MARK_START, 1)
+    case.op(WAIT_CYCLES, b=REQUEST_PATIENCE)
+    case.op(MARK_END, 6)
+    case.wait_apb()
+    case.op(CHECK_PENDING, b=first + 1000)
+    case.sync()
+
+    # With the contexts full a sweep visit can only take the one that dispatch needs, so the burst loses a cycle
+    # within the window. CHECK_PENDING serves here only to count the descriptors taken.
+    hog, other = stream_pair(5)
+    case.sync()
+    window = visit_stall_cycles() + 512
+    first = burst(hog, window + 200)
+    case.op(WAIT_ACCEPTED, b=first + 1)
+    case.op(WAIT_CYCLES, b=window)
+    case.op(CHECK_PENDING, b=first + 1 + window)
+    case.sync()
+
+    check_counters(case, [hog, other])
+    check_totals(case)
+    case.sync()
+    case.write(directory)
+    return case
+
+
 CASES = [case_workload, case_latency, case_same_stream, case_recovery, case_time, case_meter, case_table,
-         case_management, case_resets, case_shift, case_status]
+         case_management, case_resets, case_shift, case_status, case_saturation]
 
 
 def main():

@@ -21,6 +21,13 @@ REORDER_ENTRIES = 32
 # verdict is offered 13 cycles after the take (FIGURE uncontended_latency_cycles) and taken at the next edge.
 VERDICT_EDGES = 14
 
+# a partition's thread contexts, the sweep's period and longest gap between visits, and the cycles a management
+# request waits before it may take the last free context from dispatch
+CONTEXTS = 12
+SWEEP_PERIOD = 32
+SWEEP_SPACING = 4096
+REQUEST_PATIENCE = 16
+
 MASK16 = 0xFFFF
 MASK32 = 0xFFFFFFFF
 MASK64 = (1 << 64) - 1
@@ -190,6 +197,15 @@ def in_flight_by_edge(gaps, latency=VERDICT_EDGES):
         handed = bisect.bisect_right(taken_edges, edge - latency)
         counts.append((taken, taken - handed))
     return counts
+
+
+# a partition kept full by one stream
+
+def visit_stall_cycles():
+    """Cycles of one stream offered every cycle into an idle partition within which a sweep visit must hold
+    dispatch back. Visits come one a sweep period until the frames have filled the contexts, and the next one
+    takes the last context within SWEEP_SPACING of the one before."""
+    return CONTEXTS * SWEEP_PERIOD + SWEEP_SPACING
 
 
 class Stream:

@@ -252,3 +252,53 @@ With all four reports in place, ``make ir-doc IR_RUN="P8 and C13, commit e745e3b
 The design is thereby signed off in all four configurations on P8 and C13, and every part of ``make checks`` has
 passed on these databases (the parts other than ``ir-table`` beside ``tfp_cluster``'s run, ``ir-table`` after this
 one).
+
+7. Surviving mutants
+--------------------
+
+The mended RTL changed the mutants that sign-off draws, so C13's whole runs left survivors other than those of the
+function record: four at the top and three in the partition. A new bench run, ``saturation`` (commit b96f00e,
+``+pclk_ns=2.7``, 6,192 descriptors in about 7,400 cycles), keeps one partition full with one stream and checks two
+rules of the specification, section Thread contexts and the issue rule. A management request that finds only the
+context that dispatch needs waits 16 cycles for it, so ``desc_ready`` holds for 16 cycles after ``psel`` rises. A
+sweep visit in a full partition takes the last context within 4,096 cycles of the one before, so a saturating burst
+loses at least one cycle in that time. Each of the two mutants that it kills was applied by hand in a scratch copy
+of the RTL, and the new run failed on it while the other eleven passed (``reset_ir_1/mutants.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules, C13 run
+     - With ``saturation``
+     - Control logic, C13 run
+     - With ``saturation``
+   * - cluster
+     - 28 of 30
+     - 28 of 30
+     - 18 of 20
+     - 19 of 20 (96 killed)
+   * - partition
+     - 28 of 30
+     - 28 of 30
+     - 19 of 20
+     - 20 of 20 (107 killed)
+
+The runs with ``saturation`` are ``signoff run --only lock,design,bench,coverage,mutants`` at each level on the same
+RTL and draw; all twelve bench runs pass at both levels, and coverage is unchanged (99.6% of lines and 99.1% of
+branches at the top). The five survivors left change nothing that the documents fix at the ports:
+
+* cluster 1 (``mgmt_ready_choice[1]`` stuck at 1) raises a partition's ``mgmt_request_ready`` only while no request
+  is offered, which is no transfer, since the top keeps one access outstanding at a time.
+* cluster 10 (the tag's restart in ``tfp_apb_target``) changes a tag that no port shows. The core returns the tag
+  that it was given, and no acknowledge of an old request can meet a new one, since a request waits for the old
+  acknowledge to fall and every access after a core reset waits out the memory clear.
+* cluster 98 (the identification read held on) reads the identification memory on every issue. Reads do not
+  change it, and its one write falls in the cycle after a management issue, when nothing issues.
+* partition 0 (a term of ``stamp_select_early`` stuck at 1) only reaches items that do not read, whose meter
+  update is already disabled, so it is redundant logic.
+* partition 29 (the busy term of a context's ``mgmt_ready`` stuck at 1) raises ``mgmt_request_ready`` while no
+  request is offered and, with exactly two contexts free, can delay a pending visit by a cycle. The interface fixes
+  visits only by their bounds, so no bench run can be aimed at that cycle.
+
+These stay as a weakness of the bench. They were judged by reading the RTL against the documents, not proved.

@@ -118,9 +118,9 @@ release 1.1 sets every target beside release 1.0's.
 | placed cells over both levels | about 224,000 (first estimate 233,000) | 224,100 on the final databases, fill, tap and decap cells aside (8 x 24,335 + 29,420; release 1.0 223,793) | R1.1 |
 | SRAMs | 64 | 64 (eight a partition) | RTL |
 
-Bench, coverage and mutants pass at both levels (`make ci-function`): the ten bench runs pass on the RTL, coverage is
-99.6% of lines and 99.1% of branches, and the mutant bars are met at both levels, with the survivors listed in
-`runs/function_1.rst`. On C6 the project's own checks, run as their parts, pass: the four-state reset simulation,
+Bench, coverage and mutants pass at both levels (`make ci-function`): the twelve bench runs pass on the current RTL
+(release 1.1's ten on its own), coverage is 99.6% of lines and 99.1% of branches, and the mutant bars are met at both
+levels, with the survivors listed in `runs/reset_ir_1.rst`, section 7 (release 1.1's in `runs/function_1.rst`). On C6 the project's own checks, run as their parts, pass: the four-state reset simulation,
 the scan simulation of both levels through all 19 and 170 chains at the tester's nominal times, the floorplan and
 final-database checks (`hold_buffers_top` 3.09%), flat timing in all three modes at SS and FF (and TT in `shift`)
 with insertion and skew, the stagger gaps at both corners, and the IR table from the whole runs. The specification's models (`make model`) pass.

@@ -612,9 +612,10 @@ development builds P7 and C8 to C11 are recorded in "Hold-cell recovery: the res
 Handshake reset, frames in flight and the power grid
 ----------------------------------------------------
 
-H1 to H5 were found against the requirements after release 1.1 and the release 1.2 development build, and H6 on
-the first top built with their fixes. The builds P8, C12 and C13 are recorded in "Handshake reset, STATUS count, bump
-array and macro power (P8, C12, C13)".
+H1 to H5 were found against the requirements after release 1.1 and the release 1.2 development build, H6 on the
+first top built with their fixes, and H7 at the APB port after C13. The builds P8, C12 and C13 are recorded in
+"Handshake reset, STATUS count, bump array and macro power (P8, C12, C13)", and C14, C13 with H7's fix, in "APB reset
+at the APB port (C14)".
 
 .. list-table::
    :header-rows: 1
@@ -679,6 +680,16 @@ array and macro power (P8, C12, C13)".
        can take it.
      - C13's global-route check: capture hold 19.0 ps (limit 18), func setup +14.7 ps at SS; C13's whole run of
        ``tfp_cluster``: ``func`` setup +63.1 ps at SS, ``capture`` hold +14.6 ps at FF.
+   * - H7
+     - ``presetn`` falls between two ``pclk`` edges in a cycle with ``pready`` high: ``pready`` is still 1 at the
+       next edge, so the access completes inside the APB reset instead of being abandoned. ``pready`` was a
+       register with a synchronous reset, the cause of H1 at the APB port.
+     - high
+     - ``pready`` is its register ANDed with the APB reset as the target sees it (the ``pclk`` domain's
+       synchronizer output), so it is 0 from the moment ``presetn`` falls. The path stays timed: it has the whole
+       APB budget.
+     - The testbench's check at every ``pclk`` edge while ``presetn`` is low, and the APB resets in the bench run
+       ``status`` (failed on the old RTL with "pready 1 at a pclk edge while presetn is low"). C14's whole runs.
 
 Model findings
 --------------

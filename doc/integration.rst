@@ -255,7 +255,9 @@ Either reset can also be asserted alone while the other domain keeps running. Th
    * - ``pready``, ``pslverr``, ``prdata``
      - While ``rst_n`` is low an access to a core address completes with ``pslverr`` = 1, reads 0 and has no other
        effect, and ``ID`` answers normally. During the memory clear accesses wait as in step 4.
-     - the pending access is abandoned. The first access after the release completes with its own data.
+     - ``pready`` is 0 from the moment ``presetn`` falls, so the pending access is abandoned and none completes
+       while ``presetn`` is low. An access still offered after the release is taken from its access phase. The
+       first access after the release completes with its own data.
    * - stream table and core registers
      - cleared, so software configures the block again
      - kept

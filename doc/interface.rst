@@ -42,8 +42,10 @@ low) and then completes normally, so a read of ``STATUS`` that completes without
 ``ready`` = 1. An APB access to a core address while ``rst_n`` is low completes with ``pslverr`` = 1 and, for a read,
 ``prdata`` = 0, and has no other effect.
 
-An APB reset alone (``presetn``) abandons a pending access. Traffic on the descriptor and verdict ports is not
-disturbed. The first access after ``presetn`` is released completes with its own data.
+An APB reset alone (``presetn``) abandons a pending access: ``pready`` is 0 from the moment ``presetn`` falls, so no
+access completes at a ``pclk`` edge while it is low. A requester that keeps ``psel`` and ``penable`` high through
+the reset has its access taken again from the access phase after the release. Traffic on the descriptor and
+verdict ports is not disturbed. The first access after ``presetn`` is released completes with its own data.
 
 A write cut by either reset can take effect or not, and if it does, it takes effect before the next access
 completes. A write cut by ``rst_n`` can land after the memory clear.

@@ -681,8 +681,11 @@ partition's ``rst_n`` input inside a partition. These outputs are therefore 0 fr
 no transfer completes at an edge while it is asserted. ``desc_ready``, ``dispatch_ready`` and ``mgmt_request_ready``
 stay low during the memory clear after it.
 
-An APB reset alone abandons the pending access and does not disturb traffic. The crossing between ``pclk`` and
-``clk`` is a four-phase handshake with a one-bit request tag.
+An APB reset alone abandons the pending access and does not disturb traffic. ``pready`` is its register ANDed with
+the APB reset as the target sees it, the ``pclk`` domain's synchronizer output, which asserts at once, so ``pready``
+is 0 from the moment ``presetn`` falls and no access completes at an edge while it is low. The target's own logic
+keeps using the register, and an access still offered after the release is taken from its access phase. The
+crossing between ``pclk`` and ``clk`` is a four-phase handshake with a one-bit request tag.
 
 * The APB side holds address, data and direction in registers that ``presetn`` does not clear, raises the request
   with the tag, and raises a new request only after it has seen the previous acknowledge low.
@@ -918,8 +921,10 @@ the period at SS. Management, reset and test signals come from the centre of the
 so they are given 45%. The reset also runs straight through the partition into ``dispatch_ready``, ``result_valid``,
 ``mgmt_request_ready`` and ``mgmt_response_valid`` (section Resets), whose budgets leave 60% or 45% outside.
 ``rst_n`` is therefore allowed 25%, which leaves about 130 ps at SS (1,111 ps less 25%, less 60%, less 33.3 ps setup
-uncertainty) for the AND gate and the two port buffers inside, and the top times the whole path from its reset
-synchronizer.
+uncertainty) for the AND gate and the two port buffers inside. The partition's constraints time the path from
+``rst_n`` to its registers and through the AND gate to each handshake output. The top times the path from its reset
+synchronizer to each partition's ``rst_n`` and the registers behind it, and does not time the paths from the
+synchronizer through the handshake outputs, since the release never raises one (section Resets).
 
 .. list-table::
    :header-rows: 1

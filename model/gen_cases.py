@@ -1966,8 +1966,31 @@ def case_shift(directory):
     return case
 
 
+def apb_reset_with_pready(case):
+    """APB resets in the cycle in which pready is high: the access is abandoned, and the next one gets its own data."""
+    # ID answers at the edge that ends the setup phase, so a reset one cycle into the wait falls in the cycle
+    # in which pready is high
+    for _ in range(2):
+        case.apb_read(ADDR_ID, reset_after=1, reset_length=2, dont_care=True, mask=0)
+        case.apb_read(ADDR_ID)
+        case.apb_read(ADDR_HASH_SEED)
+    case.wait_apb()
+    # a core register answers some cycles after setup; a reset after each number of cycles in turn meets the
+    # cycle in which its pready is high
+    for after in range(1, 16):
+        case.apb_read(ADDR_STATUS, reset_after=after, reset_length=2, dont_care=True, mask=0)
+        case.apb_read(ADDR_HASH_SEED)
+    for after in range(1, 16):
+        case.apb_read(ADDR_DESCRIPTOR_COUNT, reset_after=after, reset_length=1, dont_care=True, mask=0)
+        case.apb_read(ADDR_ID)
+    case.wait_apb()
+    check_totals(case)
+    case.sync()
+
+
 def case_status(directory):
-    case = Case("status", "frames in flight read while descriptors and verdicts move every cycle", 11)
+    case = Case("status", "frames in flight read while descriptors and verdicts move every cycle; APB resets with "
+                "pready high", 11)
     rng = case.random
     case.apb_write(ADDR_HASH_SEED, 0x2D5B)
     case.apb_write(ADDR_CONTROL, 1)
@@ -2009,6 +2032,10 @@ def case_status(directory):
     check_counters(case, streams)
     check_totals(case)
     case.sync()
+
+    # The bench's twelve runs are all taken, so the APB resets with pready high follow here, at the status run's
+    # pclk of 10 ns.
+    apb_reset_with_pready(case)
     case.write(directory)
     return case
 

@@ -45,7 +45,9 @@ set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_enable scan_in*}]
 # The reset also closes dispatch_ready, result_valid and the management handshake outputs through an AND
 # gate, so it runs through the partition into ports whose budgets leave the spine 60% and 45% outside.
 # The reset is allowed 25% from the spine's centre, which leaves about 130 ps inside at SS for that gate
-# and the two port buffers, and the top times the whole path from its reset synchronizer.
+# and the two port buffers. These constraints time the reset to the registers and through to each handshake
+# output; the top times its synchronizer to this port and cuts the paths from it through the handshake outputs,
+# since the release never raises one.
 set reset_delay [expr { 0.25 * $period }]
 set_input_delay {*}$outside -max $reset_delay [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]

@@ -34,6 +34,7 @@ module tfp_apb_target (
   logic       response_match;
   logic       abort;
   logic       raise;
+  logic       pready_held;
 
   // core_running already comes from a reset synchronizer on this clock
   assign core_running_seen = core_running;
@@ -50,7 +51,7 @@ module tfp_apb_target (
   // every cycle with psel high is part of a transfer except the one that completes it. an access
   // can therefore start from its access phase, which catches one whose setup phase fell in the
   // last cycles of an apb reset.
-  assign start = psel & ~(penable & pready);
+  assign start = psel & ~(penable & pready_held);
   // a core reset clears the acknowledge tag at once while the old acknowledge is still in the
   // synchronizer, so a response counts only while the core is out of reset.
   assign response_match = request & acknowledge_seen & (acknowledge_tag == request_tag) & core_running_seen;
@@ -66,11 +67,11 @@ module tfp_apb_target (
       issued <= 1'b0;
       settle <= '0;
       request <= 1'b0;
-      pready <= 1'b0;
+      pready_held <= 1'b0;
       pslverr <= 1'b0;
       prdata <= '0;
     end else begin
-      pready <= 1'b0;
+      pready_held <= 1'b0;
       pslverr <= 1'b0;
       prdata <= '0;
       if (settle != 2'd0) begin
@@ -79,7 +80,7 @@ module tfp_apb_target (
 
       if (!busy) begin
         if (start && paddr[17:2] == 16'd0) begin
-          pready <= 1'b1;
+          pready_held <= 1'b1;
           prdata <= pwrite ? 32'd0 : IDENTIFIER;
         end else if (start) begin
           busy <= 1'b1;
@@ -87,13 +88,13 @@ module tfp_apb_target (
           settle <= 2'd2;
         end
       end else if (response_match) begin
-        pready <= 1'b1;
+        pready_held <= 1'b1;
         pslverr <= response_error;
         prdata <= (request_write || response_error) ? 32'd0 : response_data;
         request <= 1'b0;
         busy <= 1'b0;
       end else if (abort) begin
-        pready <= 1'b1;
+        pready_held <= 1'b1;
         pslverr <= 1'b1;
         request <= 1'b0;
         busy <= 1'b0;
@@ -103,6 +104,10 @@ module tfp_apb_target (
       end
     end
   end
+
+  // An APB reset closes the port at once, not at the next edge, so no access completes at an edge inside
+  // it. The target's own logic keeps using the register.
+  assign pready = pready_held & rst_n;
 
   // held fields and the tag survive presetn, so that the core side never sees them change under
   // a request and the next tag differs from an abandoned one. the tag restarts only while the

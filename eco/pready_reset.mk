@@ -24,3 +24,11 @@ eco-pready-reset:
 	for mode in $(CLUSTER_ECO_MODES); do \
 	  $(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CLUSTER_FLOW)/eco_check.tcl RUN_LOG_NAME_STEM=5_8_eco_pready_check_$$mode ECO_MODE=$$mode) || exit 1; \
 	done
+
+# the paths through the ECO's gate in each mode at every corner, in build/cluster/reports/5_8_eco_pready_timing_MODE.log
+.PHONY: eco-pready-timing
+eco-pready-timing:
+	for mode in $(CLUSTER_ECO_MODES); do \
+	  $(call orfs,cluster,$(CLUSTER_CONFIG),run RUN_SCRIPT=$(CLUSTER_ROOT)/eco/pready_timing.tcl RUN_LOG_NAME_STEM=5_8_eco_pready_timing_$$mode ECO_MODE=$$mode) \
+	    > $(CLUSTER_REPORTS)/5_8_eco_pready_timing_$$mode.log || exit 1; \
+	done

@@ -45,8 +45,24 @@ since its column nets ran on M3 (the record `runs/hold_recovery_1.rst`, section 
 has run, release 1.1 stays the release; since `runs/signoff.csv` now holds the development build's figures, release
 1.1 is rebuilt and judged from its own commit b9d760b, whose file is its own.
 
-**The development build is now the partition P8 and the top C13 (commit e745e3b), which mend two RTL defects and
-two sign-off items that were weaker than the requirements, and is not a release.** Every handshake output
+**The development build is the partition P8 and the top C14, and is not a release.** C14 is C13's routed top with one
+ECO from commit c7fa5a2: `pready` is its register ANDed with the APB reset as the APB target sees it, so it is 0 from
+the moment `presetn` falls and no access completes at a `pclk` edge while `presetn` is low. The bench run `status`
+ends with APB resets in the cycle in which `pready` is high, and failed on the RTL before. The ECO
+(`eco/pready_reset.tcl`) renames the register as synthesis of the mended RTL names it, places one AND2 in the free
+sites beside the register's output inverter and routes its three nets with the repair stage's route script
+(`runs/apb_reset_1.rst`, picture `doc/images/cluster_pready_eco.png`). C14 is remade by building commit f92b718
+through `cluster-eco` (its flow and RTL are C13's), then, at commit c7fa5a2 or later, `make cluster-synth`,
+`make -f Makefile -f eco/pready_reset.mk eco-pready-reset` and `make cluster-final views-cluster`. `make signoff`
+from this tree instead builds a new top from the mended RTL, which has the gate from synthesis and needs no ECO;
+that top has not been built or signed off. On the mended bench the partition's whole `--record` runs pass again
+(`tfp_partition` and `tfp_partition_shift` SIGNOFF PASS, 28 passed each, on P8's database). The first whole run of
+`tfp_cluster` on C14 passed 29 groups (`func` setup +63.1 ps at SS, hold +5.6 ps at FF) and failed `levels`, since
+the partition's run then under `build/signoff` predated the fix; the top's two whole runs are being made again, and
+C14 is not signed off until they pass. The parts of `make checks` other than `ir-table` passed on P8 and C14.
+
+**P8 and C13 (commit e745e3b) mend two RTL defects and
+two sign-off items that were weaker than the requirements.** Every handshake output
 (`desc_ready`, `verdict_valid`, and each partition's `dispatch_ready`, `mgmt_request_ready`, `result_valid` and
 `mgmt_response_valid`) is its register ANDed with the core reset, so it is 0 from the moment the reset asserts;
 `STATUS` [13:8] returns the descriptors taken less the verdicts handed over (bench run `status`); the top's bumps form
@@ -54,8 +70,8 @@ one array at 50 um pitch (14 by 7, 49 a rail); and the memories draw the specifi
 in `func` (3, 3 and 2.5 mW) and `shift` (0.2 mW), read from run-time copies of their views without the views' own
 power (`make macro-libs`). The partition's outline is the one frozen with the RTL, its `rst_n` budget is 25%, and the
 top's hold repairs in `capture` hold `func`'s port budgets (`flow/cluster/func_budgets.tcl`), since on the first top
-of these fixes, C12, they had cost `func` setup (-13.8 ps in sign-off). Whole `--record` runs, which renewed
-`runs/signoff.csv`: `tfp_partition` and `tfp_partition_shift` SIGNOFF PASS (28 passed each; setup +4.3 ps at SS,
+of these fixes, C12, they had cost `func` setup (-13.8 ps in sign-off). Their whole `--record` runs before the
+`pready` fix: `tfp_partition` and `tfp_partition_shift` SIGNOFF PASS (28 passed each; setup +4.3 ps at SS,
 hold +7.0 ps at FF, 25.9 mW in `func` with 21.0 mW of macros, IR 0.249%); `tfp_cluster` SIGNOFF PASS (30 passed; setup +63.1 ps at SS, hold +5.6 ps at FF, IR 1.328% and 1.395%, so 1.940% and 2.055% over both levels at 1.25 times the load); `tfp_cluster_shift` SIGNOFF
 PASS (29 passed; 62.0 mW, IR 0.345% and 0.363%, so 0.412% and 0.445% over both levels). Every part of `make checks`
 passed on P8 and C13, each run on its own (flat skew 66.8 ps at SS; `ir-table` from the four runs), and `make ir-doc` renewed the table of
@@ -139,6 +155,7 @@ with insertion and skew, the stagger gaps at both corners, and the IR table from
 | `scripts/` | the project's own checks: scan simulation, four-state reset simulation, flat timing, floorplan, scan and final-database checks, shift stagger gaps |
 | `doc/` | specification, interface, design review, models, integration notes, static IR drop, chain table |
 | `runs/` | the table of runs and a record of each run that decided something |
+| `eco/` | ECOs on a routed database that the flow from the current RTL does not need, each with the commit at which it runs, outside the flow and CI |
 
 ## Tools
 
@@ -164,10 +181,11 @@ for the Murphi models. The ASAP7 platform of OpenROAD-flow-scripts is used as in
 | `make macro-libs` | run-time copies of the three memories' Liberty views without their internal power and leakage (`build/macro_libs/`), which the partition's sign-off reads, so that each memory draws the specification's fixed power as its whole power; `bench`, `ci-function` and the sign-off stages make it first |
 | `make ir-doc` | the IR table of `doc/ir_drop.rst` and the top's IR maps from the full runs under `build/signoff` |
 | `make signoff` | both levels from a clean checkout to GDS, the views, the full `signoff run` of each level and shift variant (stages `signoff-tfp_partition`, `signoff-tfp_partition_shift`, `signoff-tfp_cluster`, `signoff-tfp_cluster_shift`), and `make checks` (stage `signoff-checks`); the partition is signed off before the top is placed, since the top's early IR takes the partition's power from that run; it runs outside CI. Each stage's wall time goes to `build/signoff_times.log`, and `SIGNOFF_FROM=stage` resumes a cut-off run at that stage from what `build/` holds |
+| `make -f Makefile -f eco/pready_reset.mk eco-pready-reset` | not a stage, outside CI: the `pready` fix as an ECO on a top routed from the RTL before commit c7fa5a2, run at c7fa5a2 or later after `make cluster-synth`; then `make cluster-final views-cluster` and the top's sign-off runs. `eco-pready-timing` reports the paths through its gate in each mode (`runs/apb_reset_1.rst`) |
 | `make model` | the Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
-`build/` holds every result; a clean checkout rebuilds everything from committed files.
+`build/` holds every result; a clean checkout rebuilds everything from committed files, except that the signed-off top C14 also needs the ECO above on a build of commit f92b718.
 
 `make signoff` takes most of an eight-hour session on this machine's 15 cores. In the release 1.1 build (`runs/release_1_1.rst`) the whole of `make signoff` took 5 h 16 min in one session (partition to GDS 36 min, top stages 2 h 11 min, views 17 min, the top's two release runs 51 and 45 min, `make checks` 34 min). In the release 1.0 build (`runs/release_1_0.rst`) it took 5 h 26 min: partition to GDS 37 min, top stages 2 h 21 min, views 15 min, the top's two release runs 51 and 50 min, `make checks` 30 min. In S1 the partition took 49 min
 to GDS and 2 min for its views. The top's stages in C5 took: placement 13 min (with synthesis rerun), clock tree

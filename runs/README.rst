@@ -361,3 +361,16 @@ macros, taps and fill.
      - 0
      - 4,061
      - ``reset_ir_1.rst``
+   * - C14
+     - cluster
+     - c7fa5a2
+     - C13's routed top with the ``pready`` ECO (one AND2, three nets routed again, 0 markers), to GDS and views;
+       ``tfp_cluster``'s first whole run passed 29 groups and failed ``levels`` (the partition's run predated the fix);
+       the top's whole runs made again
+     - +63.1
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 4,061
+     - ``apb_reset_1.rst``

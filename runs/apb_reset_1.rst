@@ -117,7 +117,20 @@ Their figures in ``runs/signoff.csv`` are unchanged. Mutants on the mended RTL a
 survivors 1 and 98. The top's draw changed with the lines of ``tfp_apb_target.sv``: the earlier survivor 10 (the
 tag's restart) is no longer drawn, which is not a kill by a test, and its weakness stands as written there.
 
-The top's two whole runs made again: still running when this was written.
+The top's two whole runs made again (``apb_reset_1/c14_signoff.txt``). ``tfp_cluster`` (``--record``, 8 jobs,
+6,491 s, ``drc`` 6,475 s of it):
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS tfp_cluster: 30 passed; not applicable: frozen, antenna, faults, record
+
+Against C13's whole run: ``func`` setup +63.1 ps at SS and hold +5.6 ps at FF (both equal), ``capture`` hold
++14.66 ps at FF (+14.65), ``shift`` setup +262.56 ps at SS (+262.56), static drop 1.395% at most and power
+212.64 mW (both equal), 0 router markers and 0 ``drc`` violations; the cell area is 0.09 um2 larger (4,061.33 um2)
+and the wire 7 um longer (643,240 um). ``runs/signoff.csv`` holds the new figures.
+
+``tfp_cluster_shift``: still running when this was written.
 
 The parts of ``make checks`` other than ``ir-table`` passed on P8 and C14, run as one ``make -k`` (5,237 s, exit 0,
 ``apb_reset_1/checks_parts.txt``): the four-state reset simulation, both scan simulations, the partition's and the

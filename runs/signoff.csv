@@ -5,7 +5,7 @@ tfp_cluster,bench_shift_start_ns,9443
 tfp_cluster,bench_uncontended_latency_cycles,13
 tfp_cluster,bench_workload_end_ns,54103
 tfp_cluster,bench_workload_start_ns,36321
-tfp_cluster,cell_area_um2,4061.24
+tfp_cluster,cell_area_um2,4061.33
 tfp_cluster,core_area_um2,222177
 tfp_cluster,die_area_um2,226685
 tfp_cluster,excepted_endpoints,1466
@@ -19,7 +19,7 @@ tfp_cluster,setup_slack_ns,0.063127
 tfp_cluster,synth_cells,24968
 tfp_cluster,throughput_mpps,900.09
 tfp_cluster,timed_endpoints,19377
-tfp_cluster,wire_length_um,643234
+tfp_cluster,wire_length_um,643240
 tfp_cluster_shift,bench_accepted_per_cycle,1
 tfp_cluster_shift,bench_shift_end_ns,19043
 tfp_cluster_shift,bench_shift_start_ns,9443

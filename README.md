@@ -57,9 +57,9 @@ through `cluster-eco` (its flow and RTL are C13's), then, at commit c7fa5a2 or l
 from this tree instead builds a new top from the mended RTL, which has the gate from synthesis and needs no ECO;
 that top has not been built or signed off. On the mended bench the partition's whole `--record` runs pass again
 (`tfp_partition` and `tfp_partition_shift` SIGNOFF PASS, 28 passed each, on P8's database). The first whole run of
-`tfp_cluster` on C14 passed 29 groups (`func` setup +63.1 ps at SS, hold +5.6 ps at FF) and failed `levels`, since
-the partition's run then under `build/signoff` predated the fix; the top's two whole runs are being made again, and
-C14 is not signed off until they pass. The parts of `make checks` other than `ir-table` passed on P8 and C14.
+`tfp_cluster` on C14 failed only `levels`, since the partition's run then under `build/signoff` predated the fix.
+Made again after the partition's runs, `tfp_cluster` gives SIGNOFF PASS (30 passed; `func` setup +63.1 ps at SS,
+hold +5.6 ps at FF, static drop 1.395%, as on C13). `tfp_cluster_shift` on C14 was still running at this commit. The parts of `make checks` other than `ir-table` passed on P8 and C14.
 
 **P8 and C13 (commit e745e3b) mend two RTL defects and
 two sign-off items that were weaker than the requirements.** Every handshake output

@@ -366,7 +366,8 @@ macros, taps and fill.
      - c7fa5a2
      - C13's routed top with the ``pready`` ECO (one AND2, three nets routed again, 0 markers), to GDS and views;
        ``tfp_cluster``'s first whole run passed 29 groups and failed ``levels`` (the partition's run predated the fix);
-       made again after the partition's runs: ``tfp_cluster`` SIGNOFF PASS (30 passed)
+       made again after the partition's runs: ``tfp_cluster`` SIGNOFF PASS (30 passed), ``tfp_cluster_shift`` SIGNOFF PASS
+       (29 passed)
      - +63.1
      - 0
      - +5.6

@@ -130,7 +130,17 @@ Against C13's whole run: ``func`` setup +63.1 ps at SS and hold +5.6 ps at FF (b
 212.64 mW (both equal), 0 router markers and 0 ``drc`` violations; the cell area is 0.09 um2 larger (4,061.33 um2)
 and the wire 7 um longer (643,240 um). ``runs/signoff.csv`` holds the new figures.
 
-``tfp_cluster_shift``: still running when this was written.
+``tfp_cluster_shift`` (``--record``, 8 jobs, started once ``tfp_cluster`` had only ``drc`` left, 5,936 s,
+``apb_reset_1/c14_shift_signoff.txt``):
+
+.. code-block:: text
+
+   SIGNOFF PASS tfp_cluster_shift: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Power 62.0 mW and static drop 0.363% at most, as on C13. ``make ir-table`` on the four runs (P8's made again and
+C14's) prints ``ir_table: PASS``, and every drop in its table equals the committed table of P8 and C13 (over both
+levels 1.940% and 2.055% in ``func`` at 1.25 times the load, 0.412% and 0.445% in ``shift``), so
+``doc/ir_table.rst`` is left as it is.
 
 The parts of ``make checks`` other than ``ir-table`` passed on P8 and C14, run as one ``make -k`` (5,237 s, exit 0,
 ``apb_reset_1/checks_parts.txt``): the four-state reset simulation, both scan simulations, the partition's and the

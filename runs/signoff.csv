@@ -26,7 +26,7 @@ tfp_cluster_shift,bench_shift_start_ns,9443
 tfp_cluster_shift,bench_uncontended_latency_cycles,13
 tfp_cluster_shift,bench_workload_end_ns,54103
 tfp_cluster_shift,bench_workload_start_ns,36321
-tfp_cluster_shift,cell_area_um2,4061.24
+tfp_cluster_shift,cell_area_um2,4061.33
 tfp_cluster_shift,core_area_um2,222177
 tfp_cluster_shift,die_area_um2,226685
 tfp_cluster_shift,excepted_endpoints,1466
@@ -40,7 +40,7 @@ tfp_cluster_shift,setup_slack_ns,0.063127
 tfp_cluster_shift,synth_cells,24968
 tfp_cluster_shift,throughput_mpps,900.09
 tfp_cluster_shift,timed_endpoints,19377
-tfp_cluster_shift,wire_length_um,643234
+tfp_cluster_shift,wire_length_um,643240
 tfp_partition,bench_accepted_per_cycle,1
 tfp_partition,bench_shift_end_ns,19043
 tfp_partition,bench_shift_start_ns,9443

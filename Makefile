@@ -35,8 +35,10 @@ bench: macro-libs
 	signoff run signoff/tfp_cluster.toml --only lock,design,bench -j $(JOBS) --out build/ci/cluster_bench
 	signoff run signoff/tfp_partition.toml --only lock,design,bench -j $(JOBS) --out build/ci/partition_bench
 
-# bench, coverage and mutants at both levels
+# the four-state simulations of the RTL at both levels' ports (scripts/checks.mk), then bench, coverage and
+# mutants at both levels
 ci-function: macro-libs
+	$(MAKE) four-state
 	signoff run signoff/tfp_cluster.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/ci/cluster_function
 	signoff run signoff/tfp_partition.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/ci/partition_function
 

@@ -632,7 +632,7 @@ The partition is instantiated eight times with no parameter override. Its ports 
    * - ``scan_in``, ``scan_out``
      - in, out
      - 19
-     - the partition's chains
+     - the partition's chains; ``scan_out`` is driven low in the RTL until scan insertion
 
 ``dispatch_data``: [4:0] reorder tag, [10:5] set, [11] overflow hit, [19:12] overflow slot, [67:20] MAC,
 [79:68] VLAN ID, [82:80] PCP, [83] DEI, [97:84] frame length, [102:98] ingress port, [118:103] sequence number,

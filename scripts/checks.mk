@@ -33,11 +33,21 @@ scan-sim-cluster:
 	  --out build/scan_sim/cluster --timeout 5400 | tee build/scan_sim/cluster.log; \
 	  exit $${PIPESTATUS[0]}
 
-# no unknown control output after each reset, on the RTL
+# no unknown control output after each reset, on the RTL: the top at its ports, and the partition at its own
+# ports at both ends of the range of CONTEXTS (4, and 12 as instantiated), where scan_out must also be low;
+# every run is made, and the target fails if any did
+FOUR_STATE_CONTEXTS ?= 4 12
 four-state:
 	mkdir -p build/checks
+	status=0; \
 	$(CHECKS_PYTHON) scripts/four_state.py --out build/checks/four_state | tee build/checks/four_state.log; \
-	  exit $${PIPESTATUS[0]}
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	for contexts in $(FOUR_STATE_CONTEXTS); do \
+	  $(CHECKS_PYTHON) scripts/four_state.py --level partition --contexts $$contexts \
+	    --out build/checks/four_state_partition_$$contexts | tee build/checks/four_state_partition_$$contexts.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; \
+	exit $$status
 
 # timing of the top with every partition read from its own netlist and parasitics, a session for each
 # mode and corner

@@ -136,7 +136,9 @@ release 1.1 sets every target beside release 1.0's.
 | placed cells over both levels | about 224,000 (first estimate 233,000) | 224,100 on the final databases, fill, tap and decap cells aside (8 x 24,335 + 29,420; release 1.0 223,793) | R1.1 |
 | SRAMs | 64 | 64 (eight a partition) | RTL |
 
-Bench, coverage and mutants pass at both levels (`make ci-function`): the twelve bench runs pass on the current RTL
+The four-state simulations of the RTL pass at the top's ports and at the partition's own ports with `CONTEXTS` 4 and
+12; they run first in `make ci-function`, and the partition's fails on an undriven `scan_out`, which the locked bench
+cannot see (`runs/four_state_ports_1.rst`). Bench, coverage and mutants pass at both levels (`make ci-function`): the twelve bench runs pass on the current RTL
 (release 1.1's ten on its own), coverage is 99.6% of lines and 99.1% of branches, and the mutant bars are met at both
 levels, with the survivors listed in `runs/reset_ir_1.rst`, section 7 (release 1.1's in `runs/function_1.rst`). On C6 the project's own checks, run as their parts, pass: the four-state reset simulation,
 the scan simulation of both levels through all 19 and 170 chains at the tester's nominal times, the floorplan and
@@ -169,13 +171,14 @@ for the Murphi models. The ASAP7 platform of OpenROAD-flow-scripts is used as in
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command (`.ci/run` calls it): `ci-function` (bench, coverage and mutants at both levels) beside `ci-flow` (the partition through placement, its floorplan and scan check, `signoff --early` on the placed partition, the top's synthesis and `signoff --early` on its netlist) |
+| `make ci` | the test command (`.ci/run` calls it): `ci-function` (the four-state simulations of `make four-state`, then bench, coverage and mutants at both levels) beside `ci-flow` (the partition through placement, its floorplan and scan check, `signoff --early` on the placed partition, the top's synthesis and `signoff --early` on its netlist) |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make partition-place`, `make cluster-place` | synthesis, floorplan and placement of each level |
 | `make partition-final partition-views` | the partition's clock tree, routing, last stage, GDS and its views, one corner a session |
 | `make cluster-cts cluster-grt cluster-route cluster-eco cluster-final` | the top's stages after placement, each from the one before (`cluster-eco` first matches the groups' partition clock pins by flavour swaps, then repairs hold in each mode); `cluster-route-probe` runs the router's first passes on the global route and sorts its markers |
 | `make cluster-ir-early` | the top's power and static IR on its placed database, and the bump sources that its sign-off reads (`signoff/tfp_cluster_bumps.toml`, compared under `[[rebuilt]]`) |
 | `make views` | the hand-off views of both levels from their routed databases (`build/views/`), checked by `scripts/check_views.sh` |
+| `make four-state` | four-state simulations of the RTL in Icarus Verilog: the top at its ports after each reset, and the partition at its own ports with `CONTEXTS` 4 and 12, where `scan_out` must also be low (`runs/four_state_ports_1.rst`) |
 | `make checks` | the project's own checks (`scripts/checks.mk`): `four-state`, `scan-sim-partition`, `scan-sim-cluster`, `checks-partition`, `checks-cluster`, `flat-timing`, `stagger-routed`, `ir-table` |
 | `make partition-scan-leaves`, `make cluster-scan-leaves` | not a stage: each level's scan chains against its clock leaves, the joins between leaves and the hold cells by class, with the ports' paths apart (`scripts/scan_leaves.tcl`); `LEAVES_ODB` or `CLUSTER_LEAVES_ODB` names the database, and with an SDC it reads the Q to SI hold slack before repair |
 | `make cluster-balance-damage` | not a stage: the top's column balance (`flow/cluster/column_balance.tcl`) on a copy of the routed top with one partition's `clk` taken off its net, which must stop it with FLW-1151 |

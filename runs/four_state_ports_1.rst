@@ -82,7 +82,15 @@ The same fault at the top (``tfp_cluster.sv`` without its ``scan_out`` tie) was 
 four-state simulation, in every window (``four_state_ports_1/cluster_no_tie.txt``); that simulation now runs in
 ``make ci`` as well.
 
-4. Open
+4. CI
+-----
+
+``.ci/run`` on a clean clone of commit 2df5c63, with an empty HOME, passed in 933 s (``ci-flow exit 0, ci-function
+exit 0``). Its function log shows the three four-state simulations passing with the figures of section 3, then the
+sign-off runs of both levels passing ``design``, ``bench``, ``coverage`` and ``mutants`` (survivors top 1 and 98,
+partition 0 and 29, as listed before).
+
+5. Open
 -------
 
 * The top's four-state simulation samples the top's ``scan_out`` in function mode only, and checks it for
